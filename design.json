@@ -1,0 +1,100 @@
+{
+  "top": "ncd",
+  "files": [
+    "rtl/ncd_activation.sv",
+    "rtl/ncd_async_fifo.sv",
+    "rtl/ncd_clock_gate.sv",
+    "rtl/ncd_codebook.sv",
+    "rtl/ncd_frame_in.sv",
+    "rtl/ncd_mac_array.sv",
+    "rtl/ncd_mac_lane.sv",
+    "rtl/ncd_pcm_fifo.sv",
+    "rtl/ncd_post.sv",
+    "rtl/ncd_pwl.sv",
+    "rtl/ncd_registers.sv",
+    "rtl/ncd_requant.sv",
+    "rtl/ncd_reset_sync.sv",
+    "rtl/ncd_ring_node.sv",
+    "rtl/ncd_sequencer.sv",
+    "rtl/ncd_sram_256x128.sv",
+    "rtl/ncd_sram_256x256.sv",
+    "rtl/ncd_sram_256x64.sv",
+    "rtl/ncd_sram_2clk_64x64.sv",
+    "rtl/ncd_state_memory.sv",
+    "rtl/ncd_synchronizer.sv",
+    "rtl/ncd_weight_read.sv",
+    "rtl/ncd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.689,
+      "target_ns": 0.689
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "pcm_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "pcm_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ncd_tb",
+    "files": [
+      "tb/ncd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/device.py",
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ncd.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_macs_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
