@@ -1,0 +1,39 @@
+PROJECT_DIR := $(CURDIR)
+BUILD_DIR := $(CURDIR)/build
+
+include tools/tools.mk
+
+RTL_FILES := $(shell python3 scripts/design_files.py)
+
+.PHONY: timing all synth floorplan place cts route final signoff ci model cases test clean-layout
+
+all: final
+
+# a stage reruns when the content of its inputs changes, not their dates
+$(BUILD_DIR)/synth/inputs.sha: FORCE
+	@mkdir -p $(dir $@)
+	@python3 scripts/content_stamp.py $@ $(RTL_FILES) tools/synth.tcl constraints/ncd.sdc
+
+$(BUILD_DIR)/synth/synth.v: $(BUILD_DIR)/synth/inputs.sha
+	$(SYNTH_RUN) > $(BUILD_DIR)/synth/synth.log 2>&1 || (tail -40 $(BUILD_DIR)/synth/synth.log; exit 1)
+
+synth: $(BUILD_DIR)/synth/synth.v
+
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(BUILD_DIR)/synth/synth.v
+	@mkdir -p $(dir $@)
+	cmp -s $< $@ || cp $< $@
+	cmp -s constraints/ncd.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc || cp constraints/ncd.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+floorplan place cts route final: $(LAYOUT_RESULTS)/1_2_yosys.v
+	$(LAYOUT_MAKE) $(LAYOUT_SKIP_SYNTH) $(subst final,finish,$@)
+
+clean-layout:
+	$(LAYOUT_MAKE) clean_floorplan clean_place clean_cts clean_route clean_finish
+
+FORCE:
+
+# timing report of a saved stage: make timing STAGE=3_place
+STAGE ?= 3_place
+timing:
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(STAGE) \
+		STAGE_ODB=$(STAGE).odb STAGE_SDC=$(STAGE).sdc > /dev/null

@@ -1,0 +1,141 @@
+# times in ps, capacitance in fF
+
+source /opt/signoff/sdc.tcl
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {[info exists ::env(NCD_MODE)]} {
+  set mode $::env(NCD_MODE)
+}
+
+# clocks
+if {$mode eq "shift"} {
+  set core_period 10000
+  set ring_period 10000
+  set pcm_period 10000
+} else {
+  set core_period 689
+  set ring_period 5000
+  set pcm_period 2000
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+create_clock -name pcm_clk -period $pcm_period [get_ports pcm_clk]
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# mode pins
+# the flow leaves scan_en free so that shift paths get hold repair, sign-off holds both pins per mode
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  # test mode only swaps reset sources, so the flow times the functional setting
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  if {$mode eq "shift"} {
+    # shift mode: scan enable and test mode held at 1
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+  } else {
+    # functional mode: scan enable and test mode held at 0
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+  }
+}
+
+# port electrical environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# design rules of the qualification overlay
+set_max_transition 70 [current_design]
+set_max_transition -clock_path 45 [all_clocks]
+
+# qualification overlay, applied at every corner
+# late cells 1.05 x 1.06, early cells 0.95 x 0.97, nets 5% both ways
+# macros have only a typical view and get 10% on top of the cell derates (1.113 x 1.10, 0.9215 x 0.90)
+set_timing_derate -late -cell_delay 1.113
+set_timing_derate -early -cell_delay 0.9215
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -net_delay 0.95
+foreach macro {fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
+  set cells [get_lib_cells -quiet */$macro]
+  if {[llength $cells]} {
+    set_timing_derate -late -cell_delay 1.224 $cells
+    set_timing_derate -early -cell_delay 0.829 $cells
+  }
+}
+
+set data_inputs [get_ports {s_axis_* m_axis_tready ring_in_* scan_in* scan_en test_mode}]
+set data_outputs [get_ports {s_axis_tready m_axis_t* ring_out_* scan_out*}]
+
+if {$mode eq "shift"} {
+  # every port in shift
+  foreach clock {core_clk ring_clk pcm_clk} {
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -add_delay -max 3000 $data_inputs
+    set_input_delay {*}$outside -add_delay -min 0 $data_inputs
+    set_output_delay {*}$outside -add_delay -max 3000 $data_outputs
+    set_output_delay {*}$outside -add_delay -min 0 $data_outputs
+  }
+} else {
+  # frame input, core_clk
+  set outside [at_mean_arrival core_clk]
+  set_input_delay {*}$outside -max 300 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+  set_input_delay {*}$outside -min 0 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+  set_output_delay {*}$outside -max 310 [get_ports s_axis_tready]
+  set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
+
+  # scan ports in functional mode, core_clk: half the period each side
+  set_input_delay {*}$outside -max 340 [get_ports scan_in*]
+  set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+
+  # scan enable and test mode are static while the core clock runs, so they get no outside delay
+  set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+  set_output_delay {*}$outside -max 340 [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+  # pcm output, pcm_clk
+  set outside [at_mean_arrival pcm_clk]
+  set_input_delay {*}$outside -max 800 [get_ports m_axis_tready]
+  set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
+  set_output_delay {*}$outside -max 800 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tid*}]
+  set_output_delay {*}$outside -min 0 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tid*}]
+
+  # register ring, ring_clk
+  set outside [at_mean_arrival ring_clk]
+  set_input_delay {*}$outside -max 2500 [get_ports ring_in_*]
+  set_input_delay {*}$outside -min 0 [get_ports ring_in_*]
+  set_output_delay {*}$outside -max 2500 [get_ports ring_out_*]
+  set_output_delay {*}$outside -min 0 [get_ports ring_out_*]
+}
+
+# clock domain crossings
+# every crossing goes through a two-flop synchronizer or a Gray-coded FIFO pointer, so the bound is one
+# period of the faster clock, and hold between unrelated clocks is not a real check
+foreach from {core_clk ring_clk pcm_clk} {
+  foreach to {core_clk ring_clk pcm_clk} {
+    if {$from eq $to} {
+      continue
+    }
+    set bound [expr {min([get_property [get_clocks $from] period], [get_property [get_clocks $to] period])}]
+    # asynchronous clocks: bounded, not timed against each other
+    set_max_delay $bound -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+    # asynchronous clocks: no hold relation
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
+}
+
+# asynchronous resets
+# each reset is asserted asynchronously and released through its own synchronizer, and held for at least
+# 100 ns, so the raw pin gets a bound of 2 ns and no hold check
+foreach port {core_rst_n ring_rst_n pcm_rst_n} {
+  # asynchronous reset input: bounded
+  set_max_delay 2000 -ignore_clock_latency -from [get_ports $port]
+  # asynchronous reset input: no hold relation
+  set_false_path -hold -from [get_ports $port]
+}
