@@ -1,0 +1,24 @@
+# tool commands; the rest of the build names only the variables below
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+
+SYNTH_RUN = SYNTH_THREADS=$(THREADS) gatesyn --run-record $(BUILD_DIR)/synth/run.json \
+	$(PROJECT_DIR)/tools/synth.tcl $(BUILD_DIR)/synth $(RTL_FILES)
+
+# the platform sets its own list, so the scan-less flops go on the command line
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_R
+
+LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	WORK_HOME=$(BUILD_DIR)/flow \
+	OPENROAD_EXE=/usr/local/bin/laypnr \
+	NUM_CORES=$(THREADS) \
+	PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+LAYOUT_RESULTS = $(BUILD_DIR)/flow/results/asap7/ncd/base
+LAYOUT_SKIP_SYNTH = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+# stand-alone openroad for pictures and DEF reads (the layout tool's .odb is its own)
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
