@@ -570,7 +570,7 @@ Every reset must be held for at least 100 ns with all three clocks running.
 It covers the synchronizer release in every domain and a full flush request and acknowledge between any two domains, about 30 ns between ``ring_clk`` and ``core_clk``, with margin.
 
 No port accepts a transfer while the logic behind it is in reset.
-``s_axis_tready`` is 0 while the core domain is in reset, ``ring_in`` is ignored while the ring domain is in reset, and ``m_axis_tvalid`` is 0 while the PCM read side is in reset.
+``s_axis_tready`` is 0 while the core domain is in reset, ``ring_in`` is ignored while the ring domain is in reset, and ``m_axis_tvalid`` is 0 while the PCM read side is in reset. Each of these outputs comes straight from a register, so it falls at the first edge of its clock after the reset is asserted. A transfer offered before that edge is not taken.
 
 .. list-table::
    :header-rows: 1

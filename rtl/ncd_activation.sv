@@ -26,6 +26,29 @@ module ncd_activation #(
 
   localparam int GROUPS = LANES / 8;
 
+  // control port registered beside the macros, because the sequencer sits across the band
+  logic        control_read_valid;
+  logic [9:0]  control_read_addr;
+  logic        control_write_valid;
+  logic [9:0]  control_write_addr;
+  logic [63:0] control_write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      control_read_valid <= 1'b0;
+      control_write_valid <= 1'b0;
+    end else begin
+      control_read_valid <= ctl_read_valid;
+      control_write_valid <= ctl_write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    control_read_addr <= ctl_read_addr;
+    control_write_addr <= ctl_write_addr;
+    control_write_data <= ctl_write_data;
+  end
+
   // write queue, two entries
   // writes arrive at most every second cycle and a fetch blocks one macro for one cycle in eight
   logic [1:0] queue_valid;
@@ -76,13 +99,13 @@ module ncd_activation #(
   logic       control_busy;
 
   assign fetch = issue_valid & issue_act_fetch;
-  assign control_busy = ctl_read_valid | ctl_write_valid;
+  assign control_busy = control_read_valid | control_write_valid;
   assign queue_pop = queue_valid[queue_head] & ~control_busy & ~(fetch & (issue_act_addr[9:8] == head_macro));
 
   for (genvar m = 0; m < 4; m++) begin : gen_decode
     assign fetch_macro[m] = fetch & (issue_act_addr[9:8] == 2'(m));
-    assign control_macro[m] = (ctl_read_valid & (ctl_read_addr[9:8] == 2'(m)))
-                            | (ctl_write_valid & (ctl_write_addr[9:8] == 2'(m)));
+    assign control_macro[m] = (control_read_valid & (control_read_addr[9:8] == 2'(m)))
+                            | (control_write_valid & (control_write_addr[9:8] == 2'(m)));
   end
 
   logic [7:0]  port_addr;
@@ -92,16 +115,16 @@ module ncd_activation #(
   always_comb begin
     if (fetch) begin
       port_addr = issue_act_addr[7:0];
-    end else if (ctl_read_valid) begin
-      port_addr = ctl_read_addr[7:0];
-    end else if (ctl_write_valid) begin
-      port_addr = ctl_write_addr[7:0];
+    end else if (control_read_valid) begin
+      port_addr = control_read_addr[7:0];
+    end else if (control_write_valid) begin
+      port_addr = control_write_addr[7:0];
     end else begin
       port_addr = queue_addr[queue_head][7:0];
     end
   end
 
-  assign port_wdata = ctl_write_valid ? ctl_write_data : queue_data[queue_head];
+  assign port_wdata = control_write_valid ? control_write_data : queue_data[queue_head];
 
   // a queued write may share a cycle with a fetch of another macro, so addresses are per macro
   for (genvar m = 0; m < 4; m++) begin : gen_macro
@@ -110,7 +133,7 @@ module ncd_activation #(
     logic [7:0] addr;
 
     assign queue_write = queue_pop & (head_macro == 2'(m));
-    assign write = (ctl_write_valid & control_macro[m]) | queue_write;
+    assign write = (control_write_valid & control_macro[m]) | queue_write;
     assign addr = queue_write ? queue_addr[queue_head][7:0] : port_addr;
 
     ncd_sram_256x64 u_sram (
@@ -143,7 +166,7 @@ module ncd_activation #(
   logic       control_read_1;
 
   always_ff @(posedge clk) begin
-    read_macro <= fetch ? issue_act_addr[9:8] : ctl_read_addr[9:8];
+    read_macro <= fetch ? issue_act_addr[9:8] : control_read_addr[9:8];
     byte_1 <= issue_act_byte;
   end
 
@@ -154,7 +177,7 @@ module ncd_activation #(
       ctl_read_data_valid <= 1'b0;
     end else begin
       fetch_1 <= fetch;
-      control_read_1 <= ctl_read_valid & ~fetch;
+      control_read_1 <= control_read_valid & ~fetch;
       ctl_read_data_valid <= control_read_1;
     end
   end

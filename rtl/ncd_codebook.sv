@@ -60,14 +60,14 @@ module ncd_codebook (
 
   // flags, free running
   logic       select_valid;
-  logic [4:0] select_dim;
+  logic       select_upper;
   logic       select_high;
   logic [7:1] valid_s;
   logic [2:0] word_byte;
 
   always_ff @(posedge clk) begin
-    select_dim <= read_dim;
-    select_high <= select_dim[4];
+    select_upper <= read_dim[4];
+    select_high <= select_upper;
   end
 
   always_ff @(posedge clk) begin
@@ -100,11 +100,19 @@ module ncd_codebook (
   );
 
   // byte select beside each macro, so that only a byte a macro crosses the street
+  // each macro gets its own copy of the select, because the macros span the whole west end
   logic [7:0] macro_byte [12];
+  logic [3:0] macro_select [12];
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 12; m++) begin
+      macro_select[m] <= read_dim[3:0];
+    end
+  end
 
   always_ff @(posedge arithmetic_clk) begin
     for (int m = 0; m < 12; m++) begin
-      macro_byte[m] <= entry[m / 2][128 * (m % 2) + 8 * select_dim[3:0] +: 8];
+      macro_byte[m] <= entry[m / 2][128 * (m % 2) + 8 * macro_select[m] +: 8];
     end
   end
 

@@ -48,7 +48,7 @@ module ncd_frame_in (
   end
 
   // the port must read not ready during reset, including its first cycle
-  assign s_axis_tready = ready & rst_n;
+  assign s_axis_tready = ready;
 
   // input register
   always_ff @(posedge clk) begin

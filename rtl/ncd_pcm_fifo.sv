@@ -333,7 +333,7 @@ module ncd_pcm_fifo (
     end
   end
 
-  assign m_axis_tvalid = out_valid && pcm_rst_n;
+  assign m_axis_tvalid = out_valid;
   assign m_axis_tdata  = out_data;
   assign m_axis_tlast  = out_last;
   assign m_axis_tid    = out_id;

@@ -402,7 +402,7 @@ module ncd_ring_node #(
     end
   end
 
-  assign ring_out_valid = out_valid && ring_rst_n;
+  assign ring_out_valid = out_valid;
   assign ring_out_start = out_start;
   assign ring_out_data  = out_data;
 
