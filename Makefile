@@ -19,10 +19,10 @@ $(BUILD_DIR)/synth/synth.v: $(BUILD_DIR)/synth/inputs.sha
 
 synth: $(BUILD_DIR)/synth/synth.v
 
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(BUILD_DIR)/synth/synth.v
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(BUILD_DIR)/synth/synth.v FORCE
 	@mkdir -p $(dir $@)
-	cmp -s $< $@ || cp $< $@
-	cmp -s constraints/ncd.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc || cp constraints/ncd.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	cmp -s $< $@ || (cp $< $@ && rm -f $(LAYOUT_RESULTS)/1_synth.*)
+	cmp -s constraints/ncd.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc || (cp constraints/ncd.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc && rm -f $(LAYOUT_RESULTS)/1_synth.*)
 
 floorplan place cts route final: $(LAYOUT_RESULTS)/1_2_yosys.v
 	$(LAYOUT_MAKE) $(LAYOUT_SKIP_SYNTH) $(subst final,finish,$@)

@@ -34,6 +34,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {![info exists ::env(SIGNOFF_MODE)]} {
   # test mode only swaps reset sources, so the flow times the functional setting
   set_case_analysis 0 [get_ports test_mode]
+  # scan enable changes only between shift and capture at the shift clock, so the flow gives it half a shift period
+  set_max_delay 5000 -from [get_ports scan_en]
 } else {
   if {$mode eq "shift"} {
     # shift mode: scan enable and test mode held at 1
@@ -89,14 +91,11 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 310 [get_ports s_axis_tready]
   set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
 
-  # scan ports in functional mode, core_clk: half the period each side
-  set_input_delay {*}$outside -max 340 [get_ports scan_in*]
-  set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-
-  # scan enable and test mode are static while the core clock runs, so they get no outside delay
-  set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
-  set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
-  set_output_delay {*}$outside -max 340 [get_ports scan_out*]
+  # scan ports in functional mode, core_clk
+  # only shift uses them, and the tester drives scan enable and test mode as static levels here
+  set_input_delay {*}$outside -max 0 [get_ports {scan_in* scan_en test_mode}]
+  set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
+  set_output_delay {*}$outside -max 0 [get_ports scan_out*]
   set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
   # pcm output, pcm_clk

@@ -29,7 +29,7 @@ set band_y1 [expr {$core_height - $ram_wide_h}]
 
 # first number in an instance name, the wrapper's index
 proc macro_index {name} {
-  if {[regexp {\[(\d+)\]} $name -> index]} {
+  if {[regexp {\[(\d+)\\?\]} $name -> index]} {
     return $index
   }
   if {[regexp {_(\d+)(\D*)$} $name -> index]} {
@@ -91,6 +91,7 @@ for {set slot 0} {$slot < 8} {incr slot} {
 }
 
 # codebooks, west end: three tiers of two facing pairs, pins toward the nearest street
+set codebook_boxes {}
 set tier_y [list 0 [expr {$ram_narrow_h + $tier_street}] [expr {$core_height - $ram_narrow_h}]]
 for {set index 0} {$index < 12} {incr index} {
   set tier [expr {$index / 4}]
@@ -107,6 +108,11 @@ for {set index 0} {$index < 12} {incr index} {
     set orientation [expr {$faces_down ? "R180" : "MY"}]
   }
   put [lindex $codebooks $index] $x $y $orientation
+  if {$faces_down} {
+    lappend codebook_boxes $index [list [expr {$x - 4}] [expr {$y - 14}] [expr {$x + $ram_narrow_w + 4}] [expr {$y - 2}]]
+  } else {
+    lappend codebook_boxes $index [list [expr {$x - 4}] [expr {$y + $ram_narrow_h + 2}] [expr {$x + $ram_narrow_w + 4}] [expr {$y + $ram_narrow_h + 14}]]
+  }
 }
 
 # state memory, east end: three tiers of one facing pair, the last pair at the east end of the band
@@ -169,7 +175,7 @@ for {set pair_channel 0} {$pair_channel < 4} {incr pair_channel} {
 
 set members 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^u_weight_read\.gen_lane\[(\d+)\]\.pair_(lane|select)\[(\d)\]} [$inst getName] -> lane kind pair_channel]} {
+  if {![regexp {^u_weight_read\.gen_lane\\?\[(\d+)\\?\]\.pair_(lane|select)\\?\[(\d)\\?\]} [$inst getName] -> lane kind pair_channel]} {
     continue
   }
   set side [expr {$lane < $half_lanes ? "north" : "south"}]
@@ -177,3 +183,19 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr members
 }
 puts "floorplan: $members pair registers held below their channels"
+
+# codebook byte selects in the street at each macro's pin end
+# only one byte a macro crosses the street to the gather arithmetic, so its select and register stay beside the macro
+set codebook_groups {}
+foreach {index box} $codebook_boxes {
+  dict set codebook_groups $index [box_region codebook_select_$index {*}$box]
+}
+set members 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^u_codebook\.macro_(byte|select)\\?\[(\d+)\\?\]} [$inst getName] -> kind index]} {
+    continue
+  }
+  [dict get $codebook_groups $index] addInst $inst
+  incr members
+}
+puts "floorplan: $members codebook select registers held beside their macros"
