@@ -113,6 +113,14 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -min 0 [get_ports ring_out_*]
 }
 
+# memory loads
+# weight rows and codebook entries are staged by ring writes, at most one a ring cycle, and committed by a
+# later write, so the staged data is stable for at least two core cycles before a macro write; an assertion
+# in the register file holds this
+set_multicycle_path -setup 2 -from [get_cells -quiet {u_registers.gen_weight_stage* u_registers.gen_cb_stage*}] -to [get_pins -quiet {u_weight_read.gen_macro*/wd_in* u_codebook.gen_macro*/wd_in*}]
+# memory loads: hold stays at the launch edge
+set_multicycle_path -hold 1 -from [get_cells -quiet {u_registers.gen_weight_stage* u_registers.gen_cb_stage*}] -to [get_pins -quiet {u_weight_read.gen_macro*/wd_in* u_codebook.gen_macro*/wd_in*}]
+
 # clock domain crossings
 # every crossing goes through a two-flop synchronizer or a Gray-coded FIFO pointer, so the bound is one
 # period of the faster clock, and hold between unrelated clocks is not a real check

@@ -521,6 +521,10 @@ module ncd_registers (
   end
 
   assign wrow_write_data = weight_stage;
+
+  // staged rows and entries are stable for two cycles before a commit, which their multicycle path relies on
+  assert property (@(posedge clk) disable iff (!rst_n) wrow_write_valid |-> $stable(weight_stage));
+  assert property (@(posedge clk) disable iff (!rst_n) cb_write_valid |-> $stable(cb_stage));
   assign cb_write_data = cb_stage;
 
   // read path, one-hot layer and field selects from the capture stage
