@@ -29,6 +29,7 @@ export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/routing_layers.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export TNS_END_PERCENT = 100
@@ -41,6 +42,8 @@ export PLACE_DENSITY = 0.55
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -buf_list "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 5
@@ -48,6 +51,7 @@ export SETUP_SLACK_MARGIN = 0
 
 # routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+export SKIP_ANTENNA_REPAIR = 0
 
 # scan: flops swapped after the floorplan, chains stitched after the first global placement
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl

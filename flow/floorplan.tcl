@@ -199,3 +199,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr members
 }
 puts "floorplan: $members codebook select registers held beside their macros"
+
+# activation write queue and control port in the street above the activation macros, at their clock end
+set activation_group [box_region activation_port [expr {$act_x - 8}] [expr {$act_y + 2 * $ram_act_h + 2}] [expr {$act_x + 2 * $ram_narrow_w + $channel + 8}] [expr {$act_y + 2 * $ram_act_h + 14}]]
+set members 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^u_activation\.(queue|control)_} [$inst getName]]} {
+    continue
+  }
+  $activation_group addInst $inst
+  incr members
+}
+puts "floorplan: $members activation port registers held above their macros"
