@@ -229,24 +229,30 @@ module ncd_sequencer #(
     end
   end
 
-  // state load delay line, matched to the state memory read latency
-  logic [2:0]       load_valid;
-  logic [2:0][9:0]  load_addr;
-  logic [2:0]       load_hidden;
-  logic [2:0][2:0]  load_index;
+  // state load delay line
+  // four stages from the iterator to state_rdata (request, macro, pair register, output register)
+  localparam int LOAD_DEPTH = 4;
+
+  logic [LOAD_DEPTH-1:0]       load_valid;
+  logic [LOAD_DEPTH-1:0][9:0]  load_addr;
+  logic [LOAD_DEPTH-1:0]       load_hidden;
+  logic [LOAD_DEPTH-1:0][2:0]  load_index;
+  logic                        load_data_valid;
+
+  assign load_data_valid = load_valid[LOAD_DEPTH-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_valid <= '0;
     end else begin
-      load_valid <= {load_valid[1:0], iter_emit && frame_state == F_LOAD};
+      load_valid <= {load_valid[LOAD_DEPTH-2:0], iter_emit && frame_state == F_LOAD};
     end
   end
 
   always_ff @(posedge clk) begin
-    load_addr <= {load_addr[1:0], run_addr + 10'(iter_word)};
-    load_hidden <= {load_hidden[1:0], run_hidden};
-    load_index <= {load_index[1:0], iter_word[2:0]};
+    load_addr <= {load_addr[LOAD_DEPTH-2:0], run_addr + 10'(iter_word)};
+    load_hidden <= {load_hidden[LOAD_DEPTH-2:0], run_hidden};
+    load_index <= {load_index[LOAD_DEPTH-2:0], iter_word[2:0]};
   end
 
   // state store assembly
@@ -696,8 +702,8 @@ module ncd_sequencer #(
         end
         F_LOAD: begin
           state_valid <= iter_emit && !load_zero;
-          ctl_write_valid <= load_valid[2];
-          hidden_write_valid <= load_valid[2] && load_hidden[2];
+          ctl_write_valid <= load_data_valid;
+          hidden_write_valid <= load_data_valid && load_hidden[LOAD_DEPTH-1];
           if (!iter_active && load_valid == '0 && !init_active && stage_valid == '0) begin
             frame_state <= F_RUN;
           end
@@ -756,10 +762,10 @@ module ncd_sequencer #(
       ctl_write_addr <= latent_addr + 10'(gather_count);
       ctl_write_data <= gather_word;
     end else begin
-      ctl_write_addr <= load_addr[2];
+      ctl_write_addr <= load_addr[LOAD_DEPTH-1];
       ctl_write_data <= load_zero ? 64'd0 : state_rdata;
     end
-    hidden_write_index <= load_index[2];
+    hidden_write_index <= load_index[LOAD_DEPTH-1];
     hidden_write_data <= load_zero ? 64'd0 : state_rdata;
     ctl_read_addr <= run_addr + 10'(iter_word);
 

@@ -9,10 +9,7 @@ module ncd_state_memory (
   output logic [63:0]  state_rdata
 );
 
-  logic [7:0][255:0] macro_rdata;
-  logic [2:0]        read_macro;
-  logic [1:0]        read_slice;
-  logic [255:0]      read_word;
+  logic [255:0] macro_rdata [8];
 
   // call c owns words (c mod 8) * 32 .. + 31 of macro c / 8
   for (genvar m = 0; m < 8; m++) begin : g_macro
@@ -26,17 +23,43 @@ module ncd_state_memory (
     );
   end
 
-  always_ff @(posedge clk) begin
-    if (state_valid && !state_write) begin
-      read_macro <= state_call[5:3];
-      read_slice <= state_slice;
+  // pair registers, one per facing pair of macros 2k and 2k+1
+  // the select is one-hot over macro and slice and all zero unless the pair is read, so the pair
+  // words need no select at the output register
+  logic [7:0]  pair_select [4];
+  logic [63:0] pair_word [4];
+
+  for (genvar k = 0; k < 4; k++) begin : g_pair
+    logic [7:0]  read_select;
+    logic [63:0] pair_mux;
+
+    always_comb begin
+      for (int i = 0; i < 8; i++) begin
+        read_select[i] = state_valid
+                      && !state_write
+                      && state_call[5:3] == 3'(2 * k + i / 4)
+                      && state_slice == 2'(i % 4);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pair_select[k] <= read_select;
+    end
+
+    always_comb begin
+      pair_mux = '0;
+      for (int i = 0; i < 8; i++) begin
+        pair_mux = pair_mux | ({64{pair_select[k][i]}} & macro_rdata[2 * k + i / 4][64 * (i % 4) +: 64]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pair_word[k] <= pair_mux;
     end
   end
 
-  assign read_word = macro_rdata[read_macro];
-
   always_ff @(posedge clk) begin
-    state_rdata <= read_word[64 * read_slice +: 64];
+    state_rdata <= pair_word[0] | pair_word[1] | pair_word[2] | pair_word[3];
   end
 
 endmodule
