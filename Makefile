@@ -5,7 +5,7 @@ include tools/tools.mk
 
 RTL_FILES := $(shell python3 scripts/design_files.py)
 
-.PHONY: timing all synth floorplan place cts route final signoff ci model cases test clean-layout
+.PHONY: timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
 
 all: final
 
@@ -37,3 +37,30 @@ STAGE ?= 3_place
 timing:
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(STAGE) \
 		STAGE_ODB=$(STAGE).odb STAGE_SDC=$(STAGE).sdc > /dev/null
+
+# DEF of a saved stage, for the checks and pictures
+$(LAYOUT_RESULTS)/%.def: $(LAYOUT_RESULTS)/%.odb
+	cd $(LAYOUT_RESULTS) && ODB_FILE=$*.odb DEF_FILE=$*.def $(LAYOUT_SCRIPT) $(PROJECT_DIR)/flow/write_def.tcl > $(BUILD_DIR)/def_$*.log 2>&1
+
+model-test:
+	python3 -m pytest -q tests
+
+bench:
+	signoff run signoff/ncd.toml --only lock,design,bench -j 4 --out $(BUILD_DIR)/signoff/bench
+
+early: $(LAYOUT_RESULTS)/3_place.def
+	signoff run signoff/ncd.toml --early $(LAYOUT_RESULTS)/3_place.def -j 4 --out $(BUILD_DIR)/signoff/early
+
+check-floorplan: $(LAYOUT_RESULTS)/3_place.def
+	python3 scripts/check_floorplan.py $(LAYOUT_RESULTS)/3_place.def --config flow/config.mk --chains $(LAYOUT_RESULTS)/scan_chains.json
+
+ci: model-test bench
+	$(MAKE) route
+	$(MAKE) early check-floorplan
+	$(MAKE) $(BUILD_DIR)/route_figures.txt
+	python3 scripts/route_checks.py $(LAYOUT_RESULTS) $(BUILD_DIR)/route_figures.txt signoff/pending
+
+# figures of the routed stage for the landing checks
+$(BUILD_DIR)/route_figures.txt: $(LAYOUT_RESULTS)/5_route.odb
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/route_report.tcl RUN_LOG_NAME_STEM=route_report \
+		STAGE_ODB=5_route.odb STAGE_SDC=5_route.sdc FIGURES_FILE=$@ > /dev/null

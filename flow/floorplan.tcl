@@ -116,6 +116,7 @@ for {set index 0} {$index < 12} {incr index} {
 }
 
 # state memory, east end: three tiers of one facing pair, the last pair at the east end of the band
+set state_boxes {}
 for {set index 0} {$index < 8} {incr index} {
   set tier [expr {$index / 2}]
   set column [expr {$index % 2}]
@@ -134,14 +135,24 @@ for {set index 0} {$index < 8} {incr index} {
     set orientation [expr {$faces_down ? "R180" : "MY"}]
   }
   put [lindex $states $index] $x $y $orientation
+  if {$column == 0} {
+    set x1 [expr {$x + 2 * $ram_wide_w + $channel}]
+    if {$faces_down} {
+      lappend state_boxes [expr {$index / 2}] [list $x [expr {$y - 14}] $x1 [expr {$y - 2}]]
+    } else {
+      lappend state_boxes [expr {$index / 2}] [list $x [expr {$y + $ram_wide_h + 2}] $x1 [expr {$y + $ram_wide_h + 14}]]
+    }
+  }
 }
 
 # activation buffers at the centre of the band, two facing pairs
 set act_x [expr {$row_x + $row_w / 2.0 - $ram_narrow_w - $channel / 2.0}]
-set act_y [expr {$core_height / 2.0 - $ram_act_h}]
+# the two tiers stand 4 um apart, because abutting pin edges short on M4
+set act_gap 4.0
+set act_y [expr {$core_height / 2.0 - $ram_act_h - $act_gap / 2.0}]
 for {set index 0} {$index < 4} {incr index} {
   set column [expr {$index % 2}]
-  set y [expr {$act_y + ($index / 2) * $ram_act_h}]
+  set y [expr {$act_y + ($index / 2) * ($ram_act_h + $act_gap)}]
   set x [expr {$act_x + $column * ($ram_narrow_w + $channel)}]
   put [lindex $activations $index] $x $y [expr {$column ? "R0" : "MY"}]
 }
@@ -201,7 +212,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "floorplan: $members codebook select registers held beside their macros"
 
 # activation write queue and control port in the street above the activation macros, at their clock end
-set activation_group [box_region activation_port [expr {$act_x - 8}] [expr {$act_y + 2 * $ram_act_h + 2}] [expr {$act_x + 2 * $ram_narrow_w + $channel + 8}] [expr {$act_y + 2 * $ram_act_h + 14}]]
+set activation_group [box_region activation_port [expr {$act_x - 8}] [expr {$act_y + 2 * $ram_act_h + $act_gap + 2}] [expr {$act_x + 2 * $ram_narrow_w + $channel + 8}] [expr {$act_y + 2 * $ram_act_h + $act_gap + 14}]]
 set members 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![regexp {^u_activation\.(queue|control)_} [$inst getName]]} {
@@ -211,3 +222,30 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr members
 }
 puts "floorplan: $members activation port registers held above their macros"
+
+# state memory pair registers in the street at each pair's clock end
+set state_groups {}
+foreach {pair box} $state_boxes {
+  dict set state_groups $pair [box_region state_pair_$pair {*}$box]
+}
+set members 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^u_state_memory\.pair_(word|select)\\?\[(\d+)\\?\]} [$inst getName] -> kind pair]} {
+    continue
+  }
+  [dict get $state_groups $pair] addInst $inst
+  incr members
+}
+puts "floorplan: $members state memory pair registers held beside their macros"
+
+# frame input registers at the west pins, because the port budgets leave under half the period inside
+set frame_group [box_region frame_port 2 [expr {$core_height - $ram_narrow_h - $tier_street + 2}] 44 [expr {$core_height - $ram_narrow_h - 2}]]
+set members 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^u_frame_in\.(ready|beat_)} [$inst getName]]} {
+    continue
+  }
+  $frame_group addInst $inst
+  incr members
+}
+puts "floorplan: $members frame input registers held at the west pins"

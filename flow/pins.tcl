@@ -34,5 +34,15 @@ set_io_pin_constraint -pin_names [concat [get_ports m_axis_tdata*] [get_ports m_
 set_io_pin_constraint -pin_names [concat [get_ports ring_*]] -region [span top $west_street]
 
 # test, south, below both streets
-set_io_pin_constraint -pin_names [concat [get_ports scan_in*] [get_ports scan_en] [get_ports test_mode]] -region [span bottom $west_street]
-set_io_pin_constraint -pin_names [get_ports scan_out*] -region [span bottom $east_street]
+# chains are stitched in slices from west to east, so the lower half of the chain numbers ends in the west
+set west_scan {scan_en test_mode}
+set east_scan {}
+for {set chain 0} {$chain < 64} {incr chain} {
+  if {$chain < 28} {
+    lappend west_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+  } else {
+    lappend east_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+}
+set_io_pin_constraint -pin_names [get_ports $west_scan] -region [span bottom $west_street]
+set_io_pin_constraint -pin_names [get_ports $east_scan] -region [span bottom $east_street]

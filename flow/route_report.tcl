@@ -1,0 +1,33 @@
+# figures of a routed stage for the landing checks, one "name value" line each
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(STAGE_ODB) $::env(STAGE_SDC)
+
+set block [ord::get_db_block]
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+
+estimate_parasitics -global_routing
+set report [open $::env(FIGURES_FILE) w]
+puts $report "unrouted_nets $unrouted"
+puts $report "setup_wns_ps [sta::worst_slack -max]"
+puts $report "setup_tns_ps [sta::total_negative_slack -max]"
+puts $report "hold_wns_ps [sta::worst_slack -min]"
+sta::with_output_to_variable setup_text {check_setup -verbose}
+set unconstrained 0
+foreach line [split $setup_text "\n"] {
+  if {[string match "  *" $line]} {
+    incr unconstrained
+  }
+}
+puts $report "setup_check_items $unconstrained"
+close $report

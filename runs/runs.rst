@@ -1,0 +1,65 @@
+Layout runs
+===========
+
+Every run is at full size (64 lanes, 41 macros) on the 509.4 x 339.7 um core, with the real clock.
+Slack is the flow's own timing at the slow corner (``make timing STAGE=...``), in ps, with placement parasitics before routing and global-route parasitics after.
+Area is the design area that the flow reports (cells, taps and macros), with its utilization of the core.
+A record of each run that decided something is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2, util)
+   * - r01
+     - 5372760
+     - placement
+     - -727
+     - -6,426,479
+     - 4.7
+     - not run
+     - not run
+     - 116,866 (68%)
+   * - r02
+     - 5372760
+     - placement
+     - -1,122
+     - -7,774,492
+     - -7.6
+     - not run
+     - not run
+     - 116,9xx (68%)
+   * - r03
+     - b0f782e
+     - placement
+     - -386
+     - -180,357
+     - 6.2
+     - not run
+     - not run
+     - 68%
+   * - r04
+     - 71e4e3a
+     - clock tree
+     - -252
+     - -240,939
+     - 1.7
+     - not run
+     - not run
+     - 68%
+   * - r05
+     - 85ba4c8
+     - clock tree
+     - -166
+     - -48,733
+     - 1.3
+     - not run
+     - not run
+     - 68%
