@@ -22,3 +22,6 @@ LAYOUT_SKIP_SYNTH = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yo
 
 # stand-alone openroad for pictures and DEF reads (the layout tool's .odb is its own)
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# a layout script run on its own, as for DEF export
+LAYOUT_SCRIPT = laypnr -exit
