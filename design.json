@@ -71,7 +71,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers +seed=1",
+      "+test=fresh +seed=2",
+      "+test=errors +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=ring_reset +seed=6",
+      "+test=pcm_reset +seed=7",
+      "+test=reset_min +seed=8",
+      "+test=reset_sweep +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

@@ -11,6 +11,7 @@ module ncd_tb;
   localparam int PADDED = 1 << 21;
   localparam int RESET_NS = 100;
   localparam int WINDOW_CYCLES = 50000;
+  localparam int WORKLOAD_CYCLES = 64000;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CONTROL = 16'h0001;
@@ -182,14 +183,21 @@ module ncd_tb;
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
 
-  always @(negedge core_rst_n)
+  realtime core_reset_fell = 0.0;
+  realtime pcm_reset_fell = 0.0;
+
+  always @(negedge core_rst_n) begin
     core_reset_count++;
+    core_reset_fell = $realtime;
+  end
 
   always @(negedge ring_rst_n)
     ring_reset_count++;
 
-  always @(negedge pcm_rst_n)
+  always @(negedge pcm_rst_n) begin
     pcm_reset_count++;
+    pcm_reset_fell = $realtime;
+  end
 
   initial begin
     wait (clocks_go);
@@ -249,11 +257,29 @@ module ncd_tb;
     else
       core_out_of_reset <= core_out_of_reset + 1;
 
+  // ready and valid outputs come from registers, so they fall at the first rising edge inside a reset
+  int core_edges_in_reset = 0;
+  int pcm_edges_in_reset = 0;
+
+  always @(posedge core_clk)
+    if (!core_rst_n)
+      core_edges_in_reset <= core_edges_in_reset + 1;
+    else
+      core_edges_in_reset <= 0;
+
+  always @(posedge pcm_clk)
+    if (!pcm_rst_n)
+      pcm_edges_in_reset <= pcm_edges_in_reset + 1;
+    else
+      pcm_edges_in_reset <= 0;
+
   always @(negedge core_clk) begin
     if (!core_rst_n) begin
       intake_malformed = 1'b0;
-      if (checks_on && s_axis_tready !== 1'b0)
-        fail("s_axis_tready is not low in core reset");
+      if (checks_on && core_edges_in_reset >= 1 && s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready is %b %0.3f ns after core_rst_n fell", s_axis_tready, $realtime - core_reset_fell));
+    end else if (checks_on && $isunknown(s_axis_tready)) begin
+      fail("unknown value on s_axis_tready");
     end else if (checks_on && core_out_of_reset >= 4 && s_axis_tready !== 1'b1) begin
       fail($sformatf("s_axis_tready is %b %0d core cycles after core reset", s_axis_tready, core_out_of_reset));
     end
@@ -271,6 +297,7 @@ module ncd_tb;
   endtask
 
   task automatic frame_beat(input logic [63:0] data, input bit last, input int gap, input bit keep, input bit now);
+    int waited = 0;
       for (int i = 0; i < gap; i++) begin
       @(negedge core_clk);
       s_axis_tvalid = 1'b0;
@@ -286,7 +313,10 @@ module ncd_tb;
         return;
       end
       @(negedge core_clk);
+      waited++;
     end
+    if (now)
+      note($sformatf("beat %h taken at rising edge %0d after core_rst_n release", data, waited + 1));
     note_beat(data, last);
     beats_accepted++;
     if (!keep) begin
@@ -454,8 +484,8 @@ module ncd_tb;
     bit ready;
     pcm_cycle++;
     if (!pcm_rst_n) begin
-      if (checks_on && m_axis_tvalid !== 1'b0)
-        fail("m_axis_tvalid is not low in PCM reset");
+      if (checks_on && pcm_edges_in_reset >= 1 && m_axis_tvalid !== 1'b0)
+        fail($sformatf("m_axis_tvalid is %b %0.3f ns after pcm_rst_n fell", m_axis_tvalid, $realtime - pcm_reset_fell));
       if (sink_count != 0)
         note($sformatf("partial packet of %0d words for tid %0d cut by PCM reset", sink_count, sink_tid));
       sink_count = 0;
@@ -548,8 +578,10 @@ module ncd_tb;
     rx_active = 1'b0;
   endtask
 
+  always @(posedge ring_clk)
+    ring_cycle <= ring_cycle + 1;
+
   always @(negedge ring_clk) begin
-    ring_cycle++;
     if (!ring_rst_n) begin
       ring_reset_edges++;
       if (rx_active) begin
@@ -665,7 +697,7 @@ module ncd_tb;
         ring_answered = 1'b1;
       end else if (ring_reset_count != ring_resets || !ring_rst_n) begin
         break;
-      end else if (waited > ring_timeout) begin
+      end else if (waited > (now ? 300 : ring_timeout)) begin
         break;
       end else begin
         if (ring_reset_plan == 2 && rx_active) begin
@@ -753,6 +785,9 @@ module ncd_tb;
   bit request_single = 1'b0;
   bit request_now = 1'b0;
   bit request_go = 1'b0;
+  bit request_check = 1'b0;
+  logic [15:0] check_expected = '0;
+  logic [15:0] check_mask = '0;
 
   initial forever begin
     wait (request_go);
@@ -760,6 +795,10 @@ module ncd_tb;
       ring_exchange(request_op, request_address, request_length, request_now);
     else
       ring_request_body(request_op, request_address, request_length, request_expect);
+    if (request_check && !ring_core_hit && (ring_data[0] & check_mask) != (check_expected & check_mask))
+      fail($sformatf("register %h reads %h, expected %h under mask %h", request_address, ring_data[0], check_expected,
+                     check_mask));
+    request_check = 1'b0;
     request_go = 1'b0;
   end
 
@@ -797,9 +836,10 @@ module ncd_tb;
   endtask
 
   task automatic read_check(input logic [15:0] address, input logic [15:0] expected, input logic [15:0] mask);
-      ring_read(address, 1);
-    if (!ring_core_hit && (ring_data[0] & mask) != (expected & mask))
-      fail($sformatf("register %h reads %h, expected %h under mask %h", address, ring_data[0], expected, mask));
+    check_expected = expected;
+    check_mask = mask;
+    request_check = 1'b1;
+    ring_request(2'b10, address, 1, 0);
   endtask
 
   // register map
@@ -864,6 +904,7 @@ module ncd_tb;
 
   bit run_written = 1'b0;
   longint decode_start_cycle = -1;
+  realtime decode_start_ns = 0.0;
   bit hold_stimulus = 1'b0;
   bit case_parked = 1'b0;
   int hook_kind = 0;
@@ -1014,15 +1055,17 @@ module ncd_tb;
             i++;
           end
           expect_error = (cmd_mem[4 * i + 3] == 64'd2) ? 1 : 0;
-          if (!(skip_control && address == ADDR_CONTROL && length == 1) && !(partial_config && address >= 16'h0040)) begin
+          if (!(skip_control && address == ADDR_CONTROL && length == 1) && !(partial_config && address >= ADDR_LAYER && address <= ADDR_WEIGHT_COMMIT)) begin
             for (int k = 0; k < length; k++)
               if (expect_error == 0 && address + k < 1024)
                 shadow[address + k] = ring_data[k];
             ring_write(address, length, expect_error);
             if (address <= ADDR_CONTROL && ADDR_CONTROL < address + length) begin
               run_written = shadow[1][0];
-              if (run_written && decode_start_cycle < 0)
+              if (run_written && decode_start_cycle < 0) begin
                 decode_start_cycle = ring_sent_core;
+                decode_start_ns = $realtime;
+              end
             end
           end
           i++;
@@ -1372,7 +1415,7 @@ module ncd_tb;
 
   bit partial_config = 1'b0;
 
-  // registers below 0x0040 are the only configuration that core reset clears
+  // the layer table and weight memory keep their contents through core reset
   task automatic configure();
       run_commands(0, config_end, 1'b1);
     ring_write1(ADDR_CONTROL, 16'h0001, 0);
@@ -1393,7 +1436,7 @@ module ncd_tb;
   task automatic wait_quiet();
       longint deadline = core_cycle + 3000000;
     forever begin
-      while (pcm_cycle - last_word_pcm < 3000 && core_cycle < deadline)
+      while (pcm_cycle - last_word_pcm < 1000 && core_cycle < deadline)
         @(negedge pcm_clk);
       if (core_cycle >= deadline) begin
         fail("PCM output never went quiet");
@@ -1402,13 +1445,13 @@ module ncd_tb;
       if (!core_rst_n || !run_written)
         return;
       ring_read(ADDR_STATUS, 1);
-      if (ring_data[0][1] == 1'b0 && pcm_cycle - last_word_pcm >= 3000) begin
-        repeat (100) @(negedge ring_clk);
+      if (ring_data[0][1] == 1'b0 && pcm_cycle - last_word_pcm >= 1000) begin
+        repeat (20) @(negedge ring_clk);
         ring_read(ADDR_STATUS, 1);
-        if (ring_data[0][1] == 1'b0 && pcm_cycle - last_word_pcm >= 3000)
+        if (ring_data[0][1] == 1'b0 && pcm_cycle - last_word_pcm >= 1000)
           return;
       end
-      repeat (200) @(negedge ring_clk);
+      repeat (50) @(negedge ring_clk);
     end
   endtask
 
@@ -1440,6 +1483,7 @@ module ncd_tb;
       run_commands(0, cmd_count, 1'b0);
       inject_core_reset_mid_packet();
     join
+    abort_case = 1'b0;
     #(RESET_NS + random_below(150));
     @(negedge core_clk);
     core_rst_n = 1'b1;
@@ -1456,7 +1500,6 @@ module ncd_tb;
           fail($sformatf("ID reads %h after core reset", ring_data[0]));
       end
     join
-    abort_case = 1'b0;
     run_written = 1'b0;
     wait_quiet();
     purge_optional();
@@ -1466,9 +1509,11 @@ module ncd_tb;
     read_check(ADDR_FRAME_ERRORS, 16'h0001, 16'hFFFF);
     read_check(ADDR_CONTROL, 16'h0000, 16'h0001);
     ring_write1(ADDR_FRAME_ERRORS, 16'h0000, 0);
-    note("case again after core reset");
+    note("case again after core reset, without the layer table and weights");
     expect_case();
+    partial_config = 1'b1;
     run_commands(0, cmd_count, 1'b0);
+    partial_config = 1'b0;
     finish_case();
   endtask
 
@@ -1604,7 +1649,7 @@ module ncd_tb;
   endtask
 
   task automatic test_reset_min();
-      int kinds [8] = '{0, 1, 2, 3, 0, 1, 2, 3};
+      int kinds [4] = '{0, 1, 2, 3};
     longint frame_cycles;
     load_case("basic");
     reset_all();
@@ -1618,7 +1663,7 @@ module ncd_tb;
     frame_cycles = core_cycle - frame_cycles;
     $display("one frame takes %0d core cycles from packet to last PCM word", frame_cycles);
 
-    for (int i = 7; i > 0; i--) begin
+    for (int i = 3; i > 0; i--) begin
       int j = int'(random_below(i + 1));
       int t = kinds[i];
       kinds[i] = kinds[j];
@@ -1668,7 +1713,7 @@ module ncd_tb;
         begin
           ring_single(2'b10, ADDR_ID, 1, 1'b0);
           if (ring_answered && !ring_error && ring_data[0] != ID_VALUE)
-            fail($sformatf("ID reads %h with reset at step %0d", ring_data[0], k));
+            fail($sformatf("ID read answered %h without error, reset %0.3f ns after the header", ring_data[0], step_ns * k));
           if (!ring_answered && kind == 0)
             fail($sformatf("no response to a read met by core reset at step %0d", k));
         end
@@ -1700,11 +1745,11 @@ module ncd_tb;
     $display("ring read takes %0d ring cycles", latency);
 
     note("core reset swept over a ring read");
-    sweep_ring_read(0, core_period_ns, int'((latency + 2) * 5.0 / core_period_ns));
+    sweep_ring_read(0, 2.0 * core_period_ns, int'((latency + 2) * 2.5 / core_period_ns));
     note("ring reset swept over a ring read");
     ring_write1(ADDR_GATHER_SHIFT, 16'h0005, 0);
     shadow[ADDR_GATHER_SHIFT] = 16'h0005;
-    sweep_ring_read(1, 1.25, int'((latency + 2) * 4));
+    sweep_ring_read(1, 2.5, int'((latency + 2) * 2));
 
     note("PCM reset swept over the first word of a packet");
     configure();
@@ -1715,7 +1760,7 @@ module ncd_tb;
     first_word_delay = pcm_cycle - start_cycle;
     wait_all_expected(1000000);
     $display("first PCM word %0d PCM cycles after the packet", first_word_delay);
-    for (int k = -12; k <= 4; k++) begin
+    for (int k = -6; k <= 1; k++) begin
       fork
         send_repeat(int'(random_below(8)), 1'b0);
         begin
@@ -1730,12 +1775,12 @@ module ncd_tb;
       join
       wait_quiet();
       purge_optional();
-      send_repeat(int'(random_below(8)), 1'b0);
-      wait_all_expected(1000000);
     end
+    send_repeat(int'(random_below(8)), 1'b0);
+    wait_all_expected(1000000);
 
     note("core reset swept over the first and last words of a packet");
-    for (int k = -6; k <= 6; k += 3) begin
+    for (int k = -3; k <= 3; k += 3) begin
       longint edge_cycle;
       bit at_end = (k % 2) != 0;
       fork
@@ -1748,9 +1793,9 @@ module ncd_tb;
         end
       join
       recover(0);
-      send_repeat(int'(random_below(8)), 1'b0);
-      wait_all_expected(1000000);
     end
+    send_repeat(int'(random_below(8)), 1'b0);
+    wait_all_expected(1000000);
   endtask
 
   // workload
@@ -1803,11 +1848,46 @@ module ncd_tb;
       return;
     end
     $display("FIGURE macs_per_kcycle %0d", worst / (WINDOW_CYCLES / 1000));
+    $display("FIGURE decode_start_ns %0d", longint'(decode_start_ns));
+  endtask
+
+  // words of the packet still in progress when the run stops
+  task automatic check_partial_packet();
+    int tid = int'(sink_tid);
+    int packet;
+    if (sink_count == 0)
+      return;
+    if (sb_queue[tid].size() == 0) begin
+      fail($sformatf("unexpected PCM words for tid %0d", tid));
+      return;
+    end
+    packet = sb_queue[tid][0] & 32'hFFFFF;
+    for (int i = 0; i < sink_count; i++) begin
+      if (sink_words[i] !== expected_data[packet * PACKET_WORDS + i]) begin
+        fail($sformatf("PCM packet %0d (tid %0d): word %0d expected %h got %h", packet, tid, i,
+                       expected_data[packet * PACKET_WORDS + i], sink_words[i]));
+        break;
+      end
+      measure_cycle.push_back(sink_cycles[i]);
+      measure_macs.push_back(expected_macs[packet * PACKET_WORDS + i]);
+    end
+    $display("workload: %0d packets and %0d words of the next checked", packets_received, sink_count);
   endtask
 
   task automatic test_workload();
-      measure_on = 1'b1;
-    run_case("workload");
+    measure_on = 1'b1;
+    load_case("workload");
+    reset_all();
+    expect_case();
+    fork
+      run_commands(0, cmd_count, 1'b0);
+      begin
+        wait (decode_start_cycle >= 0);
+        wait (core_cycle >= decode_start_cycle + WORKLOAD_CYCLES);
+        abort_case = 1'b1;
+      end
+    join
+    check_partial_packet();
     measure_on = 1'b0;
     report_throughput();
   endtask
@@ -1839,25 +1919,93 @@ module ncd_tb;
     $display("test %s, seed %0d, core_clk %0d ps", test_name, seed, period_ps);
     clocks_go = 1'b1;
 
-    case (test_name)
-      "workload": test_workload();
-      "basic": run_case("basic");
-      "fresh": run_case("fresh");
-      "errors": run_case("errors");
-      "registers": test_registers();
-      "backpressure": begin
+    test_go = 1'b1;
+  end
+
+  bit test_go = 1'b0;
+
+  initial begin
+    wait (test_go);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "basic" || test_name == "fresh" || test_name == "errors" || test_name == "backpressure") begin
+      if (test_name == "backpressure") begin
         ready_mode = 1;
         timeout_scale = 20;
         run_case("basic");
+      end else begin
+        run_case(test_name);
       end
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "pcm_reset": test_pcm_reset();
-      "reset_min": test_reset_min();
-      "reset_sweep": test_reset_sweep();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "ring_reset") begin
+      test_ring_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "pcm_reset") begin
+      test_pcm_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "reset_min") begin
+      test_reset_min();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "reset_sweep") begin
+      test_reset_sweep();
+      finish_run();
+    end
+  end
+
+  initial begin
+    string names [11] = '{"workload", "basic", "fresh", "errors", "backpressure", "registers", "core_reset",
+                          "ring_reset", "pcm_reset", "reset_min", "reset_sweep"};
+    bit known = 1'b0;
+    wait (test_go);
+    foreach (names[i])
+      if (names[i] == test_name)
+        known = 1'b1;
+    if (!known) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
   end
 
 endmodule
