@@ -36,10 +36,10 @@ module ncd_ring_node #(
   localparam logic [1:0] KIND_READ  = 2'd1;
   localparam logic [1:0] KIND_END   = 2'd2;
 
-  localparam logic [1:0] TX_IDLE     = 2'd0;
-  localparam logic [1:0] TX_ADDR     = 2'd1;
-  localparam logic [1:0] TX_DATA     = 2'd2;
-  localparam logic [1:0] TX_WAIT_END = 2'd3;
+  localparam logic [1:0] TX_IDLE = 2'd0;
+  localparam logic [1:0] TX_ADDR = 2'd1;
+  localparam logic [1:0] TX_DATA = 2'd2;
+  localparam logic [1:0] TX_END  = 2'd3;
 
   // ring side
   logic [1:0]  core_flags_sync;
@@ -84,11 +84,10 @@ module ncd_ring_node #(
   logic        tx_done;
   logic        tx_ready;
   logic        rx_done;
-  logic [3:0]  response_threshold;
   logic        response_error;
   logic        pop;
-  logic [17:0] response_head;
-  logic [3:0]  response_available;
+  logic [15:0] response_head;
+  logic [6:0]  response_available;
   logic        from_core;
 
   logic        out_valid;
@@ -114,7 +113,9 @@ module ncd_ring_node #(
   logic        in_request;
   logic [6:0]  outstanding;
   logic        response_push;
-  logic [3:0]  response_used;
+  logic [15:0] response_entry;
+  logic [6:0]  response_used;
+  logic        response_room;
 
   // link state, ring side
   ncd_synchronizer #(
@@ -265,10 +266,12 @@ module ncd_ring_node #(
   end
 
   // response
-  assign from_core          = core_usable && !pending_local;
-  assign rx_done            = !rx_wait_addr && !rx_data;
-  assign response_threshold = hdr_len >= 6'd7 ? 4'd8 : {1'b0, hdr_len[2:0]} + 4'd1;
-  assign response_error     = pending_local || !from_core || response_head[16] || (hdr_write && truncated);
+  // hold the header until all read data and the end status are in the fifo,
+  // so its error bit is final. a core reset seen later leaves the entries in
+  // place, because ring_clear waits for the end of the response
+  assign from_core      = core_usable && !pending_local;
+  assign rx_done        = !rx_wait_addr && !rx_data;
+  assign response_error = pending_local || (hdr_write && (response_head[0] || truncated));
 
   always_comb begin
     if (pending_local) begin
@@ -276,7 +279,7 @@ module ncd_ring_node #(
     end else if (hdr_write) begin
       tx_ready = from_core && response_available != '0;
     end else begin
-      tx_ready = from_core && response_available >= response_threshold;
+      tx_ready = from_core && response_available > {1'b0, hdr_len};
     end
   end
 
@@ -284,23 +287,20 @@ module ncd_ring_node #(
   assign tx_start = pending && tx_state == TX_IDLE && tx_ready && !forward_now;
 
   always_comb begin
-    pop = 1'b0;
-    if (from_core && response_available != '0) begin
-      case (tx_state)
-        TX_IDLE:     pop = tx_start && hdr_write;
-        TX_DATA:     pop = 1'b1;
-        TX_WAIT_END: pop = 1'b1;
-        default:     pop = 1'b0;
-      endcase
-    end
+    case (tx_state)
+      TX_IDLE: pop = tx_start && hdr_write && !pending_local;
+      TX_DATA: pop = !pending_local;
+      TX_END:  pop = 1'b1;
+      default: pop = 1'b0;
+    endcase
   end
 
   always_comb begin
     case (tx_state)
-      TX_ADDR:     tx_done = hdr_write;
-      TX_DATA:     tx_done = tx_count == 6'd1 && pending_local;
-      TX_WAIT_END: tx_done = pending_local || (pop && response_head[17]);
-      default:     tx_done = 1'b0;
+      TX_ADDR: tx_done = hdr_write;
+      TX_DATA: tx_done = tx_count == 6'd1 && pending_local;
+      TX_END:  tx_done = 1'b1;
+      default: tx_done = 1'b0;
     endcase
   end
 
@@ -316,7 +316,7 @@ module ncd_ring_node #(
       end else if (tx_done) begin
         pending       <= 1'b0;
         pending_local <= 1'b0;
-      end else if (pending && core_down_trigger) begin
+      end else if (pending && core_down_trigger && tx_state == TX_IDLE) begin
         pending_local <= 1'b1;
       end
 
@@ -331,7 +331,7 @@ module ncd_ring_node #(
         end
         TX_DATA: begin
           if (tx_count == 6'd1) begin
-            tx_state <= pending_local ? TX_IDLE : TX_WAIT_END;
+            tx_state <= pending_local ? TX_IDLE : TX_END;
           end
         end
         default: begin
@@ -351,15 +351,16 @@ module ncd_ring_node #(
     end
   end
 
+  // one read of 63 words and its end status fill the fifo exactly
   ncd_async_fifo #(
-    .WIDTH    (18),
-    .ADDR_BITS(3)
+    .WIDTH    (16),
+    .ADDR_BITS(6)
   ) u_response_fifo (
     .wclk  (core_clk),
     .wrst_n(core_rst_n),
     .wclear(flush_request),
     .wen   (response_push),
-    .wdata ({resp_kind, resp_error, resp_data}),
+    .wdata (response_entry),
     .wused (response_used),
     .rclk  (ring_clk),
     .rrst_n(ring_rst_n),
@@ -390,7 +391,7 @@ module ncd_ring_node #(
         end
       end
       TX_ADDR: out_data <= address;
-      TX_DATA: out_data <= pop ? response_head[15:0] : 16'd0;
+      TX_DATA: out_data <= pop ? response_head : 16'd0;
       default: out_data <= ring_in_data;
     endcase
   end
@@ -501,8 +502,24 @@ module ncd_ring_node #(
     end
   end
 
-  // responses are dropped while the link is down
-  assign resp_ready    = !core_open || response_used != 4'd8;
-  assign response_push = core_open && resp_valid && response_used != 4'd8;
+  // room is registered to keep the pointer arithmetic out of the fifo write enables
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      response_room <= 1'b0;
+    end else begin
+      response_room <= response_push ? response_used < 7'd63 : response_used < 7'd64;
+    end
+  end
+
+  // responses are dropped while the link is down, an end status keeps its error flag in bit 0
+  assign resp_ready     = !core_open || response_room;
+  assign response_push  = core_open && resp_valid && response_room;
+  assign response_entry = resp_kind ? {15'd0, resp_error} : resp_data;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert (!(response_push && response_used == 7'd64));
+    end
+  end
 
 endmodule
