@@ -64,3 +64,8 @@ ci: model-test bench
 $(BUILD_DIR)/route_figures.txt: $(LAYOUT_RESULTS)/5_route.odb
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/route_report.tcl RUN_LOG_NAME_STEM=route_report \
 		STAGE_ODB=5_route.odb STAGE_SDC=5_route.sdc FIGURES_FILE=$@ > /dev/null
+
+# a layout stage on the saved databases as they are, without checking the netlist first
+STAGE_ONLY ?= finish
+stage-only:
+	$(LAYOUT_MAKE) $(LAYOUT_SKIP_SYNTH) $(STAGE_ONLY)

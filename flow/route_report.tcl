@@ -23,11 +23,7 @@ puts $report "setup_wns_ps [sta::worst_slack -max]"
 puts $report "setup_tns_ps [sta::total_negative_slack -max]"
 puts $report "hold_wns_ps [sta::worst_slack -min]"
 sta::with_output_to_variable setup_text {check_setup -verbose}
-set unconstrained 0
-foreach line [split $setup_text "\n"] {
-  if {[string match "  *" $line]} {
-    incr unconstrained
-  }
-}
-puts $report "setup_check_items $unconstrained"
+set setup_file [open $::env(FIGURES_FILE).check_setup w]
+puts $setup_file $setup_text
+close $setup_file
 close $report

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Landing checks on the routed layout: no unrouted net, and no router DRC violation, setup or hold miss,
 or check_setup item that the pending list does not name."""
+import json
 import pathlib
 import re
 import sys
+import tomllib
 
 results = pathlib.Path(sys.argv[1])
 figures_file = pathlib.Path(sys.argv[2])
@@ -20,9 +22,37 @@ figures = {}
 for line in figures_file.read_text().splitlines():
     name, value = line.split()
     figures[name] = float(value)
-for name in ("unrouted_nets", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "setup_check_items"):
+for name in ("unrouted_nets", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps"):
     if name not in figures:
         sys.exit(f"route checks: figure {name} missing from {figures_file}")
+
+# check_setup: resets are asynchronous inputs bounded by set_max_delay, and unread inputs are listed in
+# the sign-off configuration; anything else it names fails
+design = json.loads(pathlib.Path("design.json").read_text())
+resets = {design["reset"]["port"]} | {item["port"] for item in design.get("more_resets", [])}
+config = tomllib.loads(pathlib.Path("signoff/ncd.toml").read_text())
+unread = set()
+for item in config.get("allow", []):
+    if item["what"] == "unread_input":
+        unread.update(item["names"])
+setup_file = pathlib.Path(str(figures_file) + ".check_setup")
+if not setup_file.exists():
+    sys.exit(f"route checks: no check_setup output at {setup_file}")
+setup_items = []
+heading = ""
+for line in setup_file.read_text().splitlines():
+    if line.startswith("Warning:"):
+        heading = line
+        continue
+    name = line.strip()
+    if not name:
+        continue
+    if "missing set_input_delay" in heading and name in resets:
+        continue
+    if "unconstrained endpoints" in heading and name in unread:
+        continue
+    setup_items.append(f"{heading} {name}")
+figures["setup_check_items"] = len(setup_items)
 
 drc_report = reports / "5_route_drc.rpt"
 if not drc_report.exists():
@@ -39,8 +69,8 @@ if figures["setup_wns_ps"] < 0 and "ncd:flow:setup" not in pending:
     failures.append(f"setup WNS {figures['setup_wns_ps']:.1f} ps")
 if figures["hold_wns_ps"] < 0 and "ncd:flow:hold" not in pending:
     failures.append(f"hold WNS {figures['hold_wns_ps']:.1f} ps")
-if figures["setup_check_items"] > 0:
-    failures.append(f"{int(figures['setup_check_items'])} unconstrained or unclocked items")
+if setup_items:
+    failures.append(f"{len(setup_items)} check_setup items, first: {setup_items[0]}")
 
 for name in sorted(figures):
     print(f"{name} {figures[name]:g}")

@@ -49,3 +49,8 @@ macro_mw.fakeram7_256x256 = 6.0
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeregfile_64x64 = 1.0
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[56]", "s_axis_tdata[57]", "s_axis_tdata[58]", "s_axis_tdata[59]", "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]", "scan_in[60]", "scan_in[61]", "scan_in[62]", "scan_in[63]"]
+reason = "the packet's top byte is ignored by the frame format; the stitch fills 60 of the 64 chain ports"
