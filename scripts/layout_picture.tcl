@@ -8,7 +8,12 @@ foreach macro {fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeregfile_64x64
 }
 read_def $::env(DEF_FILE)
 gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
+if {[info exists ::env(CELLS_ONLY)]} {
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Layers/M1" visible true
+} else {
+  gui::set_display_controls "Layers/*" visible true
+}
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/*" visible true
 if {[info exists ::env(HIDE_POWER)]} {

@@ -63,11 +63,11 @@ figures["router_drc"] = drc
 failures = []
 if figures["unrouted_nets"] > 0:
     failures.append(f"{int(figures['unrouted_nets'])} unrouted nets")
-if drc > 0 and "ncd:flow:router_drc" not in pending:
+if drc > 0 and "flow_router_drc" not in pending:
     failures.append(f"{drc} router DRC violations")
-if figures["setup_wns_ps"] < 0 and "ncd:flow:setup" not in pending:
+if figures["setup_wns_ps"] < 0 and "flow_setup_slack" not in pending:
     failures.append(f"setup WNS {figures['setup_wns_ps']:.1f} ps")
-if figures["hold_wns_ps"] < 0 and "ncd:flow:hold" not in pending:
+if figures["hold_wns_ps"] < 0 and "flow_hold_slack" not in pending:
     failures.append(f"hold WNS {figures['hold_wns_ps']:.1f} ps")
 if setup_items:
     failures.append(f"{len(setup_items)} check_setup items, first: {setup_items[0]}")
