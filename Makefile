@@ -46,7 +46,7 @@ model-test:
 	python3 -m pytest -q tests
 
 bench:
-	signoff run signoff/ncd.toml --only lock,design,bench -j 4 --out $(BUILD_DIR)/signoff/bench
+	signoff run signoff/ncd.toml --only lock,design,bench,mutants -j 4 --out $(BUILD_DIR)/signoff/bench
 
 early: $(LAYOUT_RESULTS)/3_place.def
 	signoff run signoff/ncd.toml --early $(LAYOUT_RESULTS)/3_place.def -j 4 --out $(BUILD_DIR)/signoff/early

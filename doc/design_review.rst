@@ -19,32 +19,32 @@ The testbench runs are those of the specification, section Verification.
      - High
      - The first frame after reset, or after a call ID is reused, loads state words that were never written, so the GRU and convolution contexts start from unknown values or from another call's history.
      - A fresh bit per call, set by ``core_rst_n`` and by ``CALL_OPEN``. The state load writes zeros while it is set.
-     - fresh (not run yet)
+     - fresh (passes in the sign-off bench check)
    * - R2
      - High
      - The GRU combine needs z, r, both candidate parts and h(t-1) together, but post-processing sees only the drain chains and cannot read h(t-1) from the single-port activation macro.
      - The four drain chains carry z, r and the two candidate parts of the same 16 units. Post-processing holds the current call's hidden state, loaded and stored with the call state. GRU steps run at 75% occupancy.
-     - basic, bit-exact over four frames of one call, and workload (not run yet)
+     - registers and backpressure on the basic case, bit-exact over four frames of one call, and workload (passes in the sign-off bench check)
    * - R3
      - High
      - A pending packet kept in state word 0 either shrinks the state or is overwritten by the end-of-frame store when the call's next packet arrives during its decode, since the macro has no write mask.
      - Pending packets live in a 64-entry flop table in the frame intake. A second packet replaces a pending one and counts as an overrun.
-     - errors, fresh (not run yet)
+     - errors, fresh (passes in the sign-off bench check)
    * - R4
      - Medium
      - Draining lanes 0, 16, 32 and 48 together puts samples 0, 16, 32 and 48 in one PCM word and scrambles the PCM and the activation words.
      - Output 4j+k sits in chain k at position j, and weight rows are stored in that lane order.
-     - basic and workload, PCM bit-exact against the model (not run yet)
+     - backpressure, registers and workload, PCM bit-exact against the model (passes in the sign-off bench check)
    * - R5
      - High
      - With ``m_axis_tready`` low for about 110 ``pcm_clk`` cycles the 64-word FIFO fills, drained results are overwritten, packets shrink and every later ``tid`` and ``tlast`` is wrong.
      - A final-layer step is dispatched only when the synchronized free count covers its words and those in flight. The descriptor is pushed with the first word.
-     - backpressure (not run yet)
+     - backpressure (passes in the sign-off bench check)
    * - R6
      - High
      - A two-clock FIFO held in reset by either reset drops ``m_axis_tvalid`` mid-packet on ``core_rst_n`` alone and leaves words without a descriptor on ``pcm_rst_n`` alone, so later packets carry another call's ``tid``. A ring request is lost on ``core_rst_n``.
      - Each FIFO side is reset only by its own reset, and the other reset arrives as a flush handled at a packet boundary. The ring node answers an orphaned request with an error.
-     - core_reset, ring_reset, pcm_reset, reset_sweep (not run yet)
+     - core_reset, ring_reset, pcm_reset, reset_sweep (passes in the sign-off bench check)
    * - R7
      - Medium
      - In scan shift, a value shifted through a reset synchronizer or a flush request from another domain resets flops in mid-shift.
@@ -54,17 +54,17 @@ The testbench runs are those of the specification, section Verification.
      - Medium
      - A weight row, layer entry or scale written while decoding runs either blocks the ring's request FIFO, since the ring has no ready, or lets the sequencer read a half-written layer entry.
      - Such writes are refused while decoding runs, with an error response and a sticky status bit.
-     - registers (not run yet)
+     - registers (passes in the sign-off bench check)
    * - R9
      - High
      - Channels of 10 um between facing macros, less the halos, hold no rows, so the pair registers and trunk buffers planned there cannot be placed.
      - Channels carry wires only. The pair registers sit at the band edge, 47 to 84 um from the pins, and the stage still closes at about 420 ps of 669 ps.
-     - Placement run with the floorplan check and placed timing at SS (not run yet)
+     - Placement run with the floorplan check and placed timing at SS (floorplan check passes on run r07; placed timing misses, see the run records)
    * - R10
      - High
      - A north-row macro in R0 has its clock pin on the core edge, about 86 um from the nearest row, and the wire alone gives about 80 ps of slew against 45 ps.
      - North-row and top-tier macros are mirrored (MX and R180) so that clock and address pins face the band or a street.
-     - Floorplan check of macro orientation, and the electrical check at SS after the clock tree (not run yet)
+     - Floorplan check of macro orientation, and the electrical check at SS after the clock tree (floorplan check passes on run r07; electrical check not yet run)
    * - R11
      - Medium
      - The frame ready output was budgeted against the full insertion delay of about 360 ps and found about 90 ps short.
@@ -74,32 +74,32 @@ The testbench runs are those of the specification, section Verification.
      - Medium
      - 850,000 cycles per 40-million-MAC frame is 47.1 MACs a cycle, below 48, and a frame average does not bound every 50,000-cycle window.
      - The budget is 2.4 million MACs in every 50,000-cycle window, so at most 833,000 cycles per frame.
-     - workload, held by the goal on ``bench_macs_per_kcycle``, and the model's cycle estimate (not run yet)
+     - workload, held by the goal on ``bench_macs_per_kcycle``, and the model's cycle estimate (passes: 53,632 MACs per 1,000 cycles in the workload run; the model gives 58,388 over three whole frames)
    * - S1
      - High
      - With every step required to produce a multiple of ``LANES`` outputs, the single-channel final layer forced a low rate on the layers before it, and a frame could hold only about 1.3 million MACs against the 40 million that the throughput target assumes.
      - The final layer runs at stride 1 with one useful lane and 63 idle lanes, and the wide layers run at 640 steps a frame. The idle lanes are counted in the 25% idle budget.
-     - workload, and the model's cycle estimate (not run yet)
+     - workload, and the model's cycle estimate (passes, as R12)
    * - S2
      - High
      - A call opened while its ID is still being decoded starts its first frame from the old session's state, because the store at the end of the frame in progress cleared the fresh bit.
      - The fresh bit is cleared at the state load, not at the store. An open wins over a load in the same cycle and drops the call's pending packet.
-     - fresh (not run yet)
+     - fresh (passes in the sign-off bench check)
    * - S3
      - High
      - A reset of one side of the PCM FIFO leaves the two pointers unequal, so stale words are sent as a packet after the reset.
      - A flush handshake zeroes both pointers with both sides closed. Synchronized pointers are compared only two cycles after the flush request, so a pointer cannot overtake it.
-     - core_reset, pcm_reset, reset_min, reset_sweep (not run yet)
+     - core_reset, pcm_reset, reset_min, reset_sweep (passes in the sign-off bench check)
    * - S4
      - High
      - Ring responses collide with forwarded traffic when several requests are on the ring at once.
      - Only one request is outstanding on the whole ring, and every request is answered, writes included.
-     - registers, with the testbench as the only master keeping one request outstanding (not run yet)
+     - registers, with the testbench as the only master keeping one request outstanding (passes in the sign-off bench check)
    * - S5
      - High
      - A clock port in the middle of the south edge lands on the south weight row, which is flush with the edge and has no central channel, so the port is 84 um from the first possible buffer. Its BUFx4 port driver alone reaches the 45 ps clock slew limit on that wire.
      - Clock ports are placed where rows reach the core edge (``core_clk`` in the lower codebook street on the west edge, ``ring_clk`` above the west street on the north edge, ``pcm_clk`` in the lower street of the state group on the east edge), with the first trunk buffer beside each port.
-     - Floorplan check of pin sides, and the electrical check at SS after the clock tree (not run yet)
+     - Floorplan check of pin sides, and the electrical check at SS after the clock tree (floorplan check passes on run r07; electrical check not yet run)
 
 IR drop could not be recomputed from the specification in the first review, because the kit gives M8 and M9 no resistance and no bump pitch was given.
 The specification now states the assumed bump array, and the first IR run covers it (not run yet).

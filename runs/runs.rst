@@ -63,3 +63,21 @@ A record of each run that decided something is beside this table.
      - not run
      - not run
      - 68%
+   * - r06
+     - 85ba4c8
+     - detailed routing
+     - -241
+     - -34,660
+     - 0.7
+     - 1,973
+     - 5
+     - 68%
+   * - r07
+     - 7d43683
+     - final (fill, GDS)
+     - -119
+     - -49,273
+     - 1.0
+     - 1,675
+     - 0
+     - 66.0% after placement
