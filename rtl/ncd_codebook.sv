@@ -62,7 +62,7 @@ module ncd_codebook (
   logic       select_valid;
   logic       select_upper;
   logic       select_high;
-  logic [7:1] valid_s;
+  logic [8:1] valid_s;
   logic [2:0] word_byte;
 
   always_ff @(posedge clk) begin
@@ -78,11 +78,11 @@ module ncd_codebook (
       gather_word_valid <= 1'b0;
     end else begin
       select_valid <= reading;
-      valid_s <= {valid_s[6:1], select_valid};
-      if (valid_s[7]) begin
+      valid_s <= {valid_s[7:1], select_valid};
+      if (valid_s[8]) begin
         word_byte <= word_byte + 1'b1;
       end
-      gather_word_valid <= valid_s[7] & (word_byte == 3'd7);
+      gather_word_valid <= valid_s[8] & (word_byte == 3'd7);
     end
   end
 
@@ -116,8 +116,10 @@ module ncd_codebook (
     end
   end
 
-  // half select, scale, sum, round, shift, saturate
+  // half select, scale by bytes, sum, round, shift, saturate
   logic signed [7:0]  dim_value [6];
+  logic signed [15:0] scaled_low [6];
+  logic signed [15:0] scaled_high [6];
   logic signed [23:0] scaled [6];
   logic signed [25:0] pair_sum [3];
   logic signed [26:0] total;
@@ -130,7 +132,9 @@ module ncd_codebook (
   always_ff @(posedge arithmetic_clk) begin
     for (int s = 0; s < 6; s++) begin
       dim_value[s] <= select_high ? macro_byte[2*s + 1] : macro_byte[2*s];
-      scaled[s] <= 24'(dim_value[s]) * 24'($signed(stage_scale[s]));
+      scaled_low[s] <= 16'(dim_value[s]) * 16'($signed({1'b0, stage_scale[s][7:0]}));
+      scaled_high[s] <= 16'(dim_value[s]) * 16'($signed(stage_scale[s][15:8]));
+      scaled[s] <= (24'(scaled_high[s]) <<< 8) + 24'(scaled_low[s]);
     end
     for (int p = 0; p < 3; p++) begin
       pair_sum[p] <= 26'(scaled[2*p]) + 26'(scaled[2*p + 1]);

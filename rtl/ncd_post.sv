@@ -146,37 +146,35 @@ module ncd_post #(
   end
 
   // control pipeline, stage n is loaded at edge n after the drain cycle
-  logic [14:1] valid_s;
-  logic [1:0]  kind_s [15];
-  logic [14:1] step_first_s;
-  logic [1:0]  func_s [7];
-  logic [4:0]  shift_s [5];
-  logic [2:0]  count_s [7];
-  logic [15:0] mult_1;
+  logic [17:1] valid_s;
+  logic [1:0]  kind_s [18];
+  logic [17:1] step_first_s;
+  logic [1:0]  func_s [8];
+  logic [4:0]  shift_s [6];
+  logic [2:0]  count_s [8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_s <= '0;
     end else begin
-      valid_s <= {valid_s[13:1], drain_valid};
+      valid_s <= {valid_s[16:1], drain_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     kind_s[1] <= fifo_head.kind;
-    step_first_s <= {step_first_s[13:1], first_0 & fifo_head.group_zero};
+    step_first_s <= {step_first_s[16:1], first_0 & fifo_head.group_zero};
     func_s[1] <= fifo_head.func;
     shift_s[1] <= fifo_head.shift;
     count_s[1] <= sample_count;
-    mult_1 <= fifo_head.mult;
-    for (int n = 2; n < 15; n++) begin
+    for (int n = 2; n < 18; n++) begin
       kind_s[n] <= kind_s[n - 1];
     end
-    for (int n = 2; n < 7; n++) begin
+    for (int n = 2; n < 8; n++) begin
       func_s[n] <= func_s[n - 1];
       count_s[n] <= count_s[n - 1];
     end
-    for (int n = 2; n < 5; n++) begin
+    for (int n = 2; n < 6; n++) begin
       shift_s[n] <= shift_s[n - 1];
     end
   end
@@ -185,7 +183,7 @@ module ncd_post #(
   logic datapath_enable;
   logic datapath_clk;
 
-  assign datapath_enable = drain_valid | (|valid_s[13:1]);
+  assign datapath_enable = drain_valid | (|valid_s[16:1]);
 
   ncd_clock_gate u_datapath_gate (
     .clk        (clk),
@@ -194,31 +192,37 @@ module ncd_post #(
     .gated_clk  (datapath_clk)
   );
 
-  // requantization, stages 1 to 6
+  // requantization, stages 1 to 7
   logic [15:0] quantized [4];
+  logic [30:0] round_3;
+
+  // rounding constant, decoded a stage ahead of its add
+  always_ff @(posedge clk) begin
+    round_3 <= (shift_s[2] == 5'd0) ? 31'd0 : (31'd1 << (shift_s[2] - 5'd1));
+  end
 
   for (genvar k = 0; k < 4; k++) begin : gen_requant
     ncd_requant u_requant (
       .clk        (datapath_clk),
       .accumulator(drain_data[k]),
-      .mult       (mult_1),
-      .round_shift(shift_s[2]),
-      .shift      (shift_s[4]),
-      .wide       (kind_s[5] == PCM),
+      .mult       (fifo_head.mult),
+      .round      (round_3),
+      .shift      (shift_s[5]),
+      .wide       (kind_s[6] == PCM),
       .result     (quantized[k])
     );
   end
 
-  // functions, stages 7 and 8; a gru group uses chains 0 and 1 for the gates
+  // functions, stages 8 to 10; a gru group uses chains 0 and 1 for the gates
   logic [7:0] activated [4];
 
   for (genvar k = 0; k < 4; k++) begin : gen_pwl
     logic [1:0] func;
 
     if (k < 2) begin : gen_gate_func
-      assign func = (kind_s[6] == GRU) ? SIGMOID : func_s[6];
+      assign func = (kind_s[7] == GRU) ? SIGMOID : func_s[7];
     end else begin : gen_candidate_func
-      assign func = (kind_s[6] == GRU) ? NONE : func_s[6];
+      assign func = (kind_s[7] == GRU) ? NONE : func_s[7];
     end
 
     ncd_pwl u_pwl (
@@ -260,89 +264,93 @@ module ncd_post #(
     assign hidden_word[w] = word;
   end
 
-  // gru combine, stages 9 to 14
+  // gru combine, stages 11 to 17
   logic [5:0]        read_unit;
   logic [5:0]        read_index;
   logic signed [7:0] hidden_old;
 
-  assign read_index = step_first_s[8] ? 6'd0 : read_unit;
+  assign read_index = step_first_s[10] ? 6'd0 : read_unit;
   assign hidden_old = hidden_word[read_index[5:3]][8*read_index[2:0] +: 8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_unit <= '0;
-    end else if (valid_s[8] && kind_s[8] == GRU) begin
+    end else if (valid_s[10] && kind_s[10] == GRU) begin
       read_unit <= read_index + 1'b1;
     end
   end
 
-  logic signed [13:0] reset_product_9;
-  logic signed [7:0]  input_part_9;
-  logic [5:0]         update_9;
-  logic signed [7:0]  hidden_9;
-  logic signed [7:0]  candidate_10;
-  logic [5:0]         update_10;
-  logic signed [7:0]  hidden_10;
+  logic signed [13:0] reset_product_11;
+  logic signed [7:0]  input_part_11;
   logic [5:0]         update_11;
   logic signed [7:0]  hidden_11;
+  logic signed [7:0]  candidate_12;
   logic [5:0]         update_12;
   logic signed [7:0]  hidden_12;
-  logic signed [7:0]  tanh_12;
-  logic signed [14:0] keep_13;
-  logic signed [14:0] blend_13;
-  logic signed [7:0]  hidden_new_14;
+  logic [5:0]         update_13;
+  logic signed [7:0]  hidden_13;
+  logic [5:0]         update_14;
+  logic signed [7:0]  hidden_14;
+  logic [5:0]         update_15;
+  logic signed [7:0]  hidden_15;
+  logic signed [7:0]  tanh_15;
+  logic signed [14:0] keep_16;
+  logic signed [14:0] blend_16;
+  logic signed [7:0]  hidden_new_17;
   logic signed [9:0]  candidate_sum;
   logic signed [15:0] hidden_sum;
 
-  assign candidate_sum = 10'(input_part_9) + 10'((reset_product_9 + 14'sd16) >>> 5);
-  assign hidden_sum = (16'(keep_13) + 16'(blend_13) + 16'sd16) >>> 5;
+  assign candidate_sum = 10'(input_part_11) + 10'((reset_product_11 + 14'sd16) >>> 5);
+  assign hidden_sum = (16'(keep_16) + 16'(blend_16) + 16'sd16) >>> 5;
 
   always_ff @(posedge datapath_clk) begin
-    reset_product_9 <= 14'($signed({1'b0, activated[1][4:0]})) * 14'($signed(activated[3]));
-    input_part_9 <= activated[2];
-    update_9 <= activated[0][5:0];
-    hidden_9 <= hidden_old;
+    reset_product_11 <= 14'($signed({1'b0, activated[1][4:0]})) * 14'($signed(activated[3]));
+    input_part_11 <= activated[2];
+    update_11 <= activated[0][5:0];
+    hidden_11 <= hidden_old;
 
     if (candidate_sum > 10'sd127) begin
-      candidate_10 <= 8'sd127;
+      candidate_12 <= 8'sd127;
     end else if (candidate_sum < -10'sd128) begin
-      candidate_10 <= -8'sd128;
+      candidate_12 <= -8'sd128;
     end else begin
-      candidate_10 <= candidate_sum[7:0];
+      candidate_12 <= candidate_sum[7:0];
     end
-    update_10 <= update_9;
-    hidden_10 <= hidden_9;
-
-    update_11 <= update_10;
-    hidden_11 <= hidden_10;
     update_12 <= update_11;
     hidden_12 <= hidden_11;
 
-    keep_13 <= 15'($signed({1'b0, 6'd32 - update_12})) * 15'(tanh_12);
-    blend_13 <= 15'($signed({1'b0, update_12})) * 15'(hidden_12);
+    update_13 <= update_12;
+    hidden_13 <= hidden_12;
+    update_14 <= update_13;
+    hidden_14 <= hidden_13;
+    update_15 <= update_14;
+    hidden_15 <= hidden_14;
+
+    keep_16 <= 15'($signed({1'b0, 6'd32 - update_15})) * 15'(tanh_15);
+    blend_16 <= 15'($signed({1'b0, update_15})) * 15'(hidden_15);
 
     if (hidden_sum > 16'sd127) begin
-      hidden_new_14 <= 8'sd127;
+      hidden_new_17 <= 8'sd127;
     end else if (hidden_sum < -16'sd128) begin
-      hidden_new_14 <= -8'sd128;
+      hidden_new_17 <= -8'sd128;
     end else begin
-      hidden_new_14 <= hidden_sum[7:0];
+      hidden_new_17 <= hidden_sum[7:0];
     end
   end
 
   ncd_pwl u_tanh (
     .clk   (datapath_clk),
-    .value (candidate_10),
+    .value (candidate_12),
     .func  (TANH),
-    .result(tanh_12)
+    .result(tanh_15)
   );
 
   // act outputs wait for the gru stages so that groups stay in order at the write port
-  logic [31:0] act_delay [9:14];
+  logic [31:0] act_delay [11:17];
 
   always_ff @(posedge datapath_clk) begin
-    act_delay[9] <= {activated[3], activated[2], activated[1], activated[0]};
-    for (int n = 10; n < 15; n++) begin
+    act_delay[11] <= {activated[3], activated[2], activated[1], activated[0]};
+    for (int n = 12; n < 18; n++) begin
       act_delay[n] <= act_delay[n - 1];
     end
   end
@@ -360,7 +368,7 @@ module ncd_post #(
   logic       queue_pop;
   logic       pack_valid;
 
-  // drain position at the packer, counts the same cycles as position fourteen edges later
+  // drain position at the packer, counts the same cycles as position seventeen edges later
   logic [POSITION_BITS-1:0] pack_position;
   logic                     pack_first;
   logic                     pack_last;
@@ -371,13 +379,13 @@ module ncd_post #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pack_position <= '0;
-    end else if (valid_s[14]) begin
+    end else if (valid_s[17]) begin
       pack_position <= pack_last ? '0 : pack_position + 1'b1;
     end
   end
 
   assign queue_push = drain_valid & first_0 & (fifo_head.kind != PCM);
-  assign pack_valid = valid_s[14] & (kind_s[14] != PCM);
+  assign pack_valid = valid_s[17] & (kind_s[17] != PCM);
   assign queue_pop = pack_valid & pack_last;
 
   for (genvar e = 0; e < 4; e++) begin : gen_queue_entry
@@ -428,7 +436,7 @@ module ncd_post #(
 
   assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && queue_count == 3'd4 && !queue_pop));
 
-  // act and gru word packing, stage 15
+  // act and gru word packing, stage 18
   logic [63:0] pack_word;
   logic [9:0]  pack_addr;
   logic [5:0]  pack_unit;
@@ -440,19 +448,19 @@ module ncd_post #(
   logic        step_end;
   logic [63:0] merged_word;
 
-  assign unit_now = step_first_s[14] ? 6'd0 : pack_unit;
-  assign byte_position = (kind_s[14] == ACT) ? {pack_position[0], 2'b00} : unit_now[2:0];
+  assign unit_now = step_first_s[17] ? 6'd0 : pack_unit;
+  assign byte_position = (kind_s[17] == ACT) ? {pack_position[0], 2'b00} : unit_now[2:0];
   assign address_now = (pack_first && byte_position == 3'd0) ? queue_out_addr[queue_read] : pack_addr;
   assign address_next = (address_now + 1'b1 == queue_ring_end[queue_read]) ? queue_ring_base[queue_read] : address_now + 1'b1;
   assign step_end = pack_last & queue_last_group[queue_read];
-  assign emit = (kind_s[14] == ACT) ? pack_position[0] : ((unit_now[2:0] == 3'd7) | step_end);
+  assign emit = (kind_s[17] == ACT) ? pack_position[0] : ((unit_now[2:0] == 3'd7) | step_end);
 
   always_comb begin
     merged_word = pack_word;
-    if (kind_s[14] == ACT) begin
-      merged_word[63:32] = act_delay[14];
+    if (kind_s[17] == ACT) begin
+      merged_word[63:32] = act_delay[17];
     end else begin
-      merged_word[8*unit_now[2:0] +: 8] = hidden_new_14;
+      merged_word[8*unit_now[2:0] +: 8] = hidden_new_17;
     end
   end
 
@@ -467,8 +475,8 @@ module ncd_post #(
 
   always_ff @(posedge pack_clk) begin
     pack_word <= merged_word;
-    if (kind_s[14] == ACT) begin
-      pack_word[31:0] <= act_delay[14];
+    if (kind_s[17] == ACT) begin
+      pack_word[31:0] <= act_delay[17];
     end
   end
 
@@ -484,11 +492,11 @@ module ncd_post #(
       post_write_valid <= 1'b0;
       hidden_update_valid <= 1'b0;
     end else begin
-      if (pack_valid && kind_s[14] == GRU) begin
+      if (pack_valid && kind_s[17] == GRU) begin
         pack_unit <= unit_now + 1'b1;
       end
       post_write_valid <= pack_valid & emit;
-      hidden_update_valid <= pack_valid & emit & (kind_s[14] == GRU);
+      hidden_update_valid <= pack_valid & emit & (kind_s[17] == GRU);
     end
   end
 
@@ -500,14 +508,14 @@ module ncd_post #(
     hidden_update_index <= unit_now[5:3];
   end
 
-  // pcm packing, stage 7
+  // pcm packing, stage 8
   logic [15:0] pcm_held [3];
   logic [1:0]  pcm_fill;
   logic [2:0]  pcm_arriving;
   logic [2:0]  pcm_total;
   logic [15:0] pcm_lane [7];
 
-  assign pcm_arriving = (valid_s[6] && kind_s[6] == PCM) ? count_s[6] : 3'd0;
+  assign pcm_arriving = (valid_s[7] && kind_s[7] == PCM) ? count_s[7] : 3'd0;
   assign pcm_total = 3'(pcm_fill) + pcm_arriving;
 
   always_comb begin

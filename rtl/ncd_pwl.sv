@@ -90,19 +90,30 @@ module ncd_pwl (
     endcase
   end
 
-  // stage a: knot and slope product
+  // stage 1: table lookup
   logic signed [8:0] knot_q;
-  logic [10:0]       rise_q;
+  logic [5:0]        slope_q;
+  logic [4:0]        offset_q;
 
   always_ff @(posedge clk) begin
     knot_q <= knot;
-    rise_q <= 11'(offset) * 11'(slope);
+    slope_q <= slope;
+    offset_q <= offset;
   end
 
-  // stage b: round, add, saturate
+  // stage 2: slope product
+  logic signed [8:0] base_q;
+  logic [10:0]       rise_q;
+
+  always_ff @(posedge clk) begin
+    base_q <= knot_q;
+    rise_q <= 11'(offset_q) * 11'(slope_q);
+  end
+
+  // stage 3: round, add, saturate
   logic signed [9:0] sum;
 
-  assign sum = 10'(knot_q) + 10'($signed({1'b0, 6'((rise_q + 11'd16) >> 5)}));
+  assign sum = 10'(base_q) + 10'($signed({1'b0, 6'((rise_q + 11'd16) >> 5)}));
 
   always_ff @(posedge clk) begin
     if (sum > 10'sd127) begin
