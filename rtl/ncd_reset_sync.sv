@@ -7,6 +7,7 @@ module ncd_reset_sync (
 
   logic meta;
   logic sync;
+  logic functional;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -18,7 +19,18 @@ module ncd_reset_sync (
     end
   end
 
-  // scan shift must never reset a flop, so the primary pin takes over in test mode
-  assign rst_n_out = test_mode ? rst_n_in : sync;
+  assign functional = ~test_mode;
+
+  // test mode hands the reset to the primary pin so that scan never resets a flop
+  // the select is one kept AND-OR cell, because synthesis otherwise adds the consensus term of the mux,
+  // which leaves the raw pin on the functional reset path where case analysis cannot cut it
+  (* dont_touch = "true" *)
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1(sync),
+    .A2(functional),
+    .B1(rst_n_in),
+    .B2(test_mode),
+    .Y (rst_n_out)
+  );
 
 endmodule
