@@ -56,6 +56,7 @@ check-floorplan: $(LAYOUT_RESULTS)/3_place.def
 
 ci: model-test bench
 	$(MAKE) route
+	$(MAKE) equiv NETLIST=$(LAYOUT_RESULTS)/5_route.odb
 	$(MAKE) early check-floorplan
 	$(MAKE) $(BUILD_DIR)/route_figures.txt
 	python3 scripts/route_checks.py $(LAYOUT_RESULTS) $(BUILD_DIR)/route_figures.txt signoff/pending

@@ -71,17 +71,36 @@ foreach macro {fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeregfile_64x64
   }
 }
 
+# scan ports by the clock of their chain: chains 0 to 55 core, 56 and 57 pcm, 58 to 63 ring
+proc scan_ports {first last} {
+  set inputs {}
+  set outputs {}
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    lappend inputs "scan_in\[$chain\]"
+    lappend outputs "scan_out\[$chain\]"
+  }
+  return [list $inputs $outputs]
+}
+set core_scan [scan_ports 0 55]
+set pcm_scan [scan_ports 56 57]
+set ring_scan [scan_ports 58 63]
+
 set data_inputs [get_ports {s_axis_* m_axis_tready ring_in_* scan_in* scan_en test_mode}]
 set data_outputs [get_ports {s_axis_tready m_axis_t* ring_out_* scan_out*}]
 
 if {$mode eq "shift"} {
-  # every port in shift
-  foreach clock {core_clk ring_clk pcm_clk} {
+  # every port in shift, timed against the core clock, and each scan port against its chain's clock
+  set outside [at_mean_arrival core_clk]
+  set_input_delay {*}$outside -max 3000 [get_ports {s_axis_* m_axis_tready ring_in_* scan_en test_mode}]
+  set_input_delay {*}$outside -min 0 [get_ports {s_axis_* m_axis_tready ring_in_* scan_en test_mode}]
+  set_output_delay {*}$outside -max 3000 [get_ports {s_axis_tready m_axis_t* ring_out_*}]
+  set_output_delay {*}$outside -min 0 [get_ports {s_axis_tready m_axis_t* ring_out_*}]
+  foreach {clock ports} [list core_clk $core_scan pcm_clk $pcm_scan ring_clk $ring_scan] {
     set outside [at_mean_arrival $clock]
-    set_input_delay {*}$outside -add_delay -max 3000 $data_inputs
-    set_input_delay {*}$outside -add_delay -min 0 $data_inputs
-    set_output_delay {*}$outside -add_delay -max 3000 $data_outputs
-    set_output_delay {*}$outside -add_delay -min 0 $data_outputs
+    set_input_delay {*}$outside -max 3000 [get_ports [lindex $ports 0]]
+    set_input_delay {*}$outside -min 0 [get_ports [lindex $ports 0]]
+    set_output_delay {*}$outside -max 3000 [get_ports [lindex $ports 1]]
+    set_output_delay {*}$outside -min 0 [get_ports [lindex $ports 1]]
   }
 } else {
   # frame input, core_clk
@@ -91,12 +110,17 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 310 [get_ports s_axis_tready]
   set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
 
-  # scan ports in functional mode, core_clk
+  # scan ports in functional mode, each against its chain's clock
   # only shift uses them, and the tester drives scan enable and test mode as static levels here
-  set_input_delay {*}$outside -max 0 [get_ports {scan_in* scan_en test_mode}]
-  set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
-  set_output_delay {*}$outside -max 0 [get_ports scan_out*]
-  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+  set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+  foreach {clock ports} [list core_clk $core_scan pcm_clk $pcm_scan ring_clk $ring_scan] {
+    set scan_outside [at_mean_arrival $clock]
+    set_input_delay {*}$scan_outside -max 0 [get_ports [lindex $ports 0]]
+    set_input_delay {*}$scan_outside -min 0 [get_ports [lindex $ports 0]]
+    set_output_delay {*}$scan_outside -max 0 [get_ports [lindex $ports 1]]
+    set_output_delay {*}$scan_outside -min 0 [get_ports [lindex $ports 1]]
+  }
 
   # pcm output, pcm_clk
   set outside [at_mean_arrival pcm_clk]

@@ -41,6 +41,10 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export PLACE_DENSITY = 0.55
 export SKIP_INCREMENTAL_REPAIR = 0
 
+# LVT only: the RVT libraries are read for the port driver of the constraints, so no step may swap to them
+export SKIP_VT_SWAP = 1
+export SKIP_CRIT_VT_SWAP = 1
+
 # clock tree
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -buf_list "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L"

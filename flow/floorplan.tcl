@@ -239,7 +239,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "floorplan: $members state memory pair registers held beside their macros"
 
 # frame input registers at the west pins, because the port budgets leave under half the period inside
-set frame_group [box_region frame_port 2 [expr {$core_height - $ram_narrow_h - $tier_street + 2}] 44 [expr {$core_height - $ram_narrow_h - 2}]]
+# the middle of the upper west street, between the codebook select boxes above and below it
+set frame_group [box_region frame_port 2 [expr {$core_height - $ram_narrow_h - $tier_street + 16}] 44 [expr {$core_height - $ram_narrow_h - 16}]]
 set members 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![regexp {^u_frame_in\.(ready|beat_)} [$inst getName]]} {

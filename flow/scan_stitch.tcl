@@ -106,12 +106,21 @@ foreach inst $flops {
 # cut each domain into vertical slices of equal count, then run north on the
 # west half of a slice and back south on its east half, so that both ends
 # of a chain lie next to the south scan pins
+# every scan port gets a chain, and each domain owns a fixed range of ports, so that the constraints can
+# time each port against its own clock
+set port_ranges {core_clk {0 56} pcm_clk {56 2} ring_clk {58 6}}
 set band [expr { 5.4 * [$block getDbUnitsPerMicron] }]
 set chains {}
 foreach clock [lsort [dict keys $domains]] {
   set members [dict get $domains $clock]
   set count [llength $members]
-  set slices [expr { ($count + $chain_limit - 1) / $chain_limit }]
+  if { ![dict exists $port_ranges $clock] } {
+    error "scan stitch: no scan ports are set aside for $clock"
+  }
+  lassign [dict get $port_ranges $clock] first_port slices
+  if { $count > $slices * $chain_limit } {
+    error "scan stitch: $count flops on $clock need more than $slices chains of $chain_limit"
+  }
   set by_x [lsort -real -index 1 [lmap inst $members {
     list $inst [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]
   }]]
@@ -150,7 +159,7 @@ foreach clock [lsort [dict keys $domains]] {
     }
     set tail [lindex $order $index]
     set order [concat [lreplace $order $index $index] [list $tail]]
-    lappend chains [list $clock $order]
+    lappend chains [list $clock $order [expr { $first_port + $slice }]]
   }
 }
 
@@ -164,9 +173,8 @@ if { [llength $chains] > $ports } {
 
 # connect
 set json {}
-set index 0
 foreach chain $chains {
-  lassign $chain clock order
+  lassign $chain clock order index
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set net [$scan_in getNet]
@@ -213,7 +221,6 @@ foreach chain $chains {
     $index $clock $index $index [llength $names] [expr { [llength $names] % 2 }] \
     [scan_json_list $names]]
   puts "scan stitch: chain $index on $clock, [llength $names] flops"
-  incr index
 }
 
 set report [open [file join $::env(RESULTS_DIR) scan_chains.json] w]

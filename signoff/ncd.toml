@@ -52,5 +52,21 @@ macro_mw.fakeregfile_64x64 = 1.0
 
 [[allow]]
 what = "unread_input"
-names = ["s_axis_tdata[56]", "s_axis_tdata[57]", "s_axis_tdata[58]", "s_axis_tdata[59]", "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]", "scan_in[60]", "scan_in[61]", "scan_in[62]", "scan_in[63]"]
-reason = "the packet's top byte is ignored by the frame format; the stitch fills 60 of the 64 chain ports"
+names = ["s_axis_tdata[56]", "s_axis_tdata[57]", "s_axis_tdata[58]", "s_axis_tdata[59]", "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
+reason = "the packet's top byte is ignored by the frame format"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pcm_fifo.flush_request", "u_pcm_fifo.read_ack", "u_pcm_fifo.read_closed", "u_pcm_fifo.rgray", "u_pcm_fifo.u_descriptor.wgray", "u_pcm_fifo.wgray", "u_ring_node.flush_request", "u_ring_node.link_ack", "u_ring_node.link_closed", "u_ring_node.u_request_fifo.wgray", "u_ring_node.u_response_fifo.rgray", "u_ring_node.u_response_fifo.wgray"]
+reason = "Gray-coded FIFO pointers and the flush and link handshake flags, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_node.core_in_reset"]
+modes = ["func"]
+reason = "the core side's reset state clears the ring side of the link through a reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_request_fifo.mem", "u_ring_node.u_response_fifo.mem", "u_pcm_fifo.u_descriptor.mem"]
+reason = "FIFO words, read only behind the synchronized write pointer of their FIFO"
