@@ -25,3 +25,5 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 # a layout script run on its own, as for DEF export
 LAYOUT_SCRIPT = laypnr -exit
+
+include $(PROJECT_DIR)/tools/equiv.mk
