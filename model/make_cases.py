@@ -145,9 +145,17 @@ def fresh():
     case.wait_packets(5, SMALL_FRAME_TIMEOUT)
     case.beat(63, second)
     case.wait_packets(6, SMALL_FRAME_TIMEOUT)
+    case.comment("call reopened while its own frame decodes: the next frame starts from zero state")
+    case.beat(7, second)
+    case.wait(600)
+    case.write(REG_CALL_OPEN, 7)
+    case.wait_packets(7, SMALL_FRAME_TIMEOUT)
+    case.beat(7, first)
+    case.wait_packets(8, SMALL_FRAME_TIMEOUT)
     samples = [s for _, s in case.expected]
     assert np.array_equal(samples[0], samples[2]) and np.array_equal(samples[0], samples[3])
     assert np.array_equal(samples[1], samples[5]) and not np.array_equal(samples[1], samples[4])
+    assert np.array_equal(samples[0], samples[7])
     return case
 
 

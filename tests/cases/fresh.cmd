@@ -2646,3 +2646,10 @@
 4 5 445c0 0
 3 003f717ca7ee4c6c 1 0
 4 6 4e200 0
+// call reopened while its own frame decodes: the next frame starts from zero state
+3 0007717ca7ee4c6c 1 0
+5 258 0 0
+1 0006 0007 1
+4 7 57e40 0
+3 0007717ca770ad2f 1 0
+4 8 61a80 0
