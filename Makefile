@@ -5,7 +5,7 @@ include tools/tools.mk
 
 RTL_FILES := $(shell python3 scripts/design_files.py)
 
-.PHONY: timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
+.PHONY: own-checks signoff timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
 
 all: final
 
@@ -70,3 +70,19 @@ $(BUILD_DIR)/route_figures.txt: $(LAYOUT_RESULTS)/5_route.odb
 STAGE_ONLY ?= finish
 stage-only:
 	$(LAYOUT_MAKE) $(LAYOUT_SKIP_SYNTH) $(STAGE_ONLY)
+
+# own sign-off scripts on the final layout
+FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
+FINAL_NETLIST = $(LAYOUT_RESULTS)/6_final.v
+own-checks:
+	python3 scripts/check_floorplan.py $(FINAL_DEF) --config flow/config.mk --chains $(LAYOUT_RESULTS)/scan_chains.json
+	python3 scripts/clock_trunks.py $(FINAL_DEF) $(BUILD_DIR)/clock_trunks.txt
+	python3 scripts/vt_share.py $(FINAL_NETLIST)
+	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(LAYOUT_RESULTS)/scan_chains.json --work $(BUILD_DIR)/scan_shift --threads 4
+
+# the whole sign-off: every stage to GDS, the command, then the project's own scripts
+signoff:
+	$(MAKE) final
+	$(MAKE) equiv NETLIST=$(FINAL_NETLIST)
+	signoff run signoff/ncd.toml -j 4
+	$(MAKE) own-checks
