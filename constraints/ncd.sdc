@@ -85,16 +85,13 @@ set core_scan [scan_ports 0 55]
 set pcm_scan [scan_ports 56 57]
 set ring_scan [scan_ports 58 63]
 
-set data_inputs [get_ports {s_axis_* m_axis_tready ring_in_* scan_in* scan_en test_mode}]
-set data_outputs [get_ports {s_axis_tready m_axis_t* ring_out_* scan_out*}]
-
 if {$mode eq "shift"} {
   # every port in shift, timed against the core clock, and each scan port against its chain's clock
   set outside [at_mean_arrival core_clk]
-  set_input_delay {*}$outside -max 3000 [get_ports {s_axis_* m_axis_tready ring_in_* scan_en test_mode}]
-  set_input_delay {*}$outside -min 0 [get_ports {s_axis_* m_axis_tready ring_in_* scan_en test_mode}]
-  set_output_delay {*}$outside -max 3000 [get_ports {s_axis_tready m_axis_t* ring_out_*}]
-  set_output_delay {*}$outside -min 0 [get_ports {s_axis_tready m_axis_t* ring_out_*}]
+  set_input_delay {*}$outside -max 3000 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready ring_in_* scan_en test_mode}]
+  set_input_delay {*}$outside -min 0 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready ring_in_* scan_en test_mode}]
+  set_output_delay {*}$outside -max 3000 [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tid* ring_out_*}]
+  set_output_delay {*}$outside -min 0 [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tid* ring_out_*}]
   foreach {clock ports} [list core_clk $core_scan pcm_clk $pcm_scan ring_clk $ring_scan] {
     set outside [at_mean_arrival $clock]
     set_input_delay {*}$outside -max 3000 [get_ports [lindex $ports 0]]
