@@ -239,6 +239,8 @@ A read carries no data words.
 
 The response is ``{2'b11, RING_NODE, error, 3'b000, len}``, then the address echo, then len data words for a read (zeros where the error bit is set) and none for a write.
 The words of a response are contiguous.
+A response starts only once the whole answer is held in the node, so a read of len words returns about 3 ``core_clk`` cycles per word after the request ends (102 ring cycles from header to header for a 63-word read, 18 for a 4-word read).
+A response is either correct with error = 0, or carries error = 1 and zero data.
 
 Rules of the ring:
 
