@@ -34,11 +34,11 @@ set_io_pin_constraint -pin_names [concat [get_ports m_axis_tdata*] [get_ports m_
 set_io_pin_constraint -pin_names [concat [get_ports ring_*]] -region [span top $west_street]
 
 # test, south, below both streets
-# chains are stitched in slices from west to east, so the lower half of the chain numbers ends in the west
+# chains are stitched in slices from west to east, so the lower half of the core chains ends in the west, and so do the ring chains beside the ring node
 set west_scan {scan_en test_mode}
 set east_scan {}
 for {set chain 0} {$chain < 64} {incr chain} {
-  if {$chain < 28} {
+  if {$chain < 30 || $chain > 60} {
     lappend west_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
   } else {
     lappend east_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
