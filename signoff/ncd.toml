@@ -2,10 +2,14 @@ include = "signoff/ncd.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow/results/asap7/ncd/base"
+synth = "build/synth"
+
 [files]
-synth = "build/synth/synth.v"
-def = "build/flow/results/asap7/ncd/base/6_final.def"
-gds = "build/flow/results/asap7/ncd/base/6_final.gds"
+synth = "$synth/synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
