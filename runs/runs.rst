@@ -81,3 +81,12 @@ A record of each run that decided something is beside this table.
      - 1,675
      - 0
      - 66.0% after placement
+   * - r08
+     - 8675708
+     - final (fill, GDS)
+     - -98
+     - -29,773
+     - 2.7
+     - 881
+     - 0
+     - 68.2% after routing
