@@ -27,3 +27,6 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 LAYOUT_SCRIPT = laypnr -exit
 
 include $(PROJECT_DIR)/tools/equiv.mk
+
+# timing ECO on the routed database, as a stage of its own
+LAYOUT_ECO = $(LAYOUT_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/tools/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
