@@ -5,7 +5,7 @@ include tools/tools.mk
 
 RTL_FILES := $(shell python3 scripts/design_files.py)
 
-.PHONY: own-checks signoff timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
+.PHONY: eco own-checks signoff timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
 
 all: final
 
@@ -86,3 +86,8 @@ signoff:
 	$(MAKE) equiv NETLIST=$(FINAL_NETLIST)
 	signoff run signoff/ncd.toml -j 4
 	$(MAKE) own-checks
+
+# routed-timing ECO, then fill and GDS again from its database
+eco:
+	$(LAYOUT_ECO)
+	$(LAYOUT_MAKE) $(LAYOUT_SKIP_SYNTH) finish
