@@ -460,7 +460,13 @@ module ncd_post #(
     if (kind_s[17] == ACT) begin
       merged_word[63:32] = act_delay[17];
     end else begin
-      merged_word[8*unit_now[2:0] +: 8] = hidden_new_17;
+      // constant byte selects, because yosys writes a variable-offset byte write as a
+      // negative-offset part-select that verilator reads as zero
+      for (int b = 0; b < 8; b++) begin
+        if (unit_now[2:0] == 3'(b)) begin
+          merged_word[8*b +: 8] = hidden_new_17;
+        end
+      end
     end
   end
 
