@@ -62,7 +62,7 @@ module ncd_codebook (
   logic       select_valid;
   logic       select_upper;
   logic       select_high;
-  logic [8:1] valid_s;
+  logic [9:1] valid_s;
   logic [2:0] word_byte;
 
   always_ff @(posedge clk) begin
@@ -78,11 +78,11 @@ module ncd_codebook (
       gather_word_valid <= 1'b0;
     end else begin
       select_valid <= reading;
-      valid_s <= {valid_s[7:1], select_valid};
-      if (valid_s[8]) begin
+      valid_s <= {valid_s[8:1], select_valid};
+      if (valid_s[9]) begin
         word_byte <= word_byte + 1'b1;
       end
-      gather_word_valid <= valid_s[8] & (word_byte == 3'd7);
+      gather_word_valid <= valid_s[9] & (word_byte == 3'd7);
     end
   end
 
@@ -116,8 +116,9 @@ module ncd_codebook (
     end
   end
 
-  // half select, scale by bytes, sum, round, shift, saturate
+  // half select, scale by nibbles, sum, round, shift, saturate
   logic signed [7:0]  dim_value [6];
+  logic signed [11:0] scaled_digit [6][4];
   logic signed [15:0] scaled_low [6];
   logic signed [15:0] scaled_high [6];
   logic signed [23:0] scaled [6];
@@ -132,8 +133,12 @@ module ncd_codebook (
   always_ff @(posedge arithmetic_clk) begin
     for (int s = 0; s < 6; s++) begin
       dim_value[s] <= select_high ? macro_byte[2*s + 1] : macro_byte[2*s];
-      scaled_low[s] <= 16'(dim_value[s]) * 16'($signed({1'b0, stage_scale[s][7:0]}));
-      scaled_high[s] <= 16'(dim_value[s]) * 16'($signed(stage_scale[s][15:8]));
+      for (int d = 0; d < 3; d++) begin
+        scaled_digit[s][d] <= 12'(dim_value[s]) * 12'($signed({1'b0, stage_scale[s][4*d +: 4]}));
+      end
+      scaled_digit[s][3] <= 12'(dim_value[s]) * 12'($signed(stage_scale[s][15:12]));
+      scaled_low[s] <= 16'(scaled_digit[s][0]) + (16'(scaled_digit[s][1]) <<< 4);
+      scaled_high[s] <= 16'(scaled_digit[s][2]) + (16'(scaled_digit[s][3]) <<< 4);
       scaled[s] <= (24'(scaled_high[s]) <<< 8) + 24'(scaled_low[s]);
     end
     for (int p = 0; p < 3; p++) begin

@@ -30,6 +30,7 @@ module ncd_frame_in (
   logic        beat_last;
   logic [7:0]  beat_call;
   logic [47:0] beat_indices;
+  logic [63:0] beat_entry;
   logic        dropping;
 
   logic [63:0][47:0] table_indices;
@@ -72,6 +73,10 @@ module ncd_frame_in (
     beat_last <= s_axis_tlast;
     beat_call <= s_axis_tdata[55:48];
     beat_indices <= s_axis_tdata[47:0];
+    // call decoded here, off the overrun and table paths
+    for (int c = 0; c < 64; c++) begin
+      beat_entry[c] <= s_axis_tdata[53:48] == 6'(c);
+    end
   end
 
   // packet checks
@@ -81,7 +86,7 @@ module ncd_frame_in (
 
   // a replacement taken or opened in the same cycle is no overrun, the old packet went elsewhere
   assign replaced = accept
-                 && pending[beat_call[5:0]]
+                 && |(pending & beat_entry)
                  && !(take_valid && take_call == beat_call[5:0])
                  && !(call_open_valid && call_open_call == beat_call[5:0]);
 
@@ -108,7 +113,7 @@ module ncd_frame_in (
 
     ncd_clock_gate u_gate (
       .clk        (clk),
-      .enable     (accept & (beat_call[5:0] == 6'(c))),
+      .enable     (accept & beat_entry[c]),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );
@@ -125,7 +130,7 @@ module ncd_frame_in (
       pending <= '0;
     end else begin
       for (int c = 0; c < 64; c++) begin
-        if (accept && beat_call[5:0] == 6'(c)) begin
+        if (accept && beat_entry[c]) begin
           pending[c] <= 1'b1;
         end else if (take_valid && take_call == 6'(c)) begin
           pending[c] <= 1'b0;

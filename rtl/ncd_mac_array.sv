@@ -34,19 +34,22 @@ module ncd_mac_array #(
     end
   end
 
-  // flags at edges 4 to 8, one set per group
+  // flags at edges 4 to 9, one set per group
   logic [GROUPS-1:0] valid_4;
   logic [GROUPS-1:0] valid_5;
   logic [GROUPS-1:0] valid_6;
   logic [GROUPS-1:0] valid_7;
   logic [GROUPS-1:0] valid_8;
+  logic [GROUPS-1:0] valid_9;
   logic [GROUPS-1:0] first_4;
   logic [GROUPS-1:0] first_5;
   logic [GROUPS-1:0] first_6;
+  logic [GROUPS-1:0] first_7;
   logic [GROUPS-1:0] last_4;
   logic [GROUPS-1:0] last_5;
   logic [GROUPS-1:0] last_6;
   logic [GROUPS-1:0] last_7;
+  logic [GROUPS-1:0] last_8;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -55,30 +58,36 @@ module ncd_mac_array #(
       valid_6 <= '0;
       valid_7 <= '0;
       valid_8 <= '0;
+      valid_9 <= '0;
       first_4 <= '0;
       first_5 <= '0;
       first_6 <= '0;
+      first_7 <= '0;
       last_4 <= '0;
       last_5 <= '0;
       last_6 <= '0;
       last_7 <= '0;
+      last_8 <= '0;
     end else begin
       valid_4 <= {GROUPS{valid_shared[3]}};
       valid_5 <= valid_4;
       valid_6 <= valid_5;
       valid_7 <= valid_6;
       valid_8 <= valid_7;
+      valid_9 <= valid_8;
       first_4 <= {GROUPS{first_shared[3]}};
       first_5 <= first_4;
       first_6 <= first_5;
+      first_7 <= first_6;
       last_4 <= {GROUPS{last_shared[3]}};
       last_5 <= last_4;
       last_6 <= last_5;
-      last_7 <= last_6 & valid_6;
+      last_7 <= last_6;
+      last_8 <= last_7 & valid_7;
     end
   end
 
-  // drain control: loads at edge 9, position 0 leaves first
+  // drain control: loads at edge 10, position 0 leaves first
   logic                     drain_load;
   logic [POSITION_BITS-1:0] drain_position;
 
@@ -88,7 +97,7 @@ module ncd_mac_array #(
       drain_valid <= 1'b0;
       drain_position <= '0;
     end else begin
-      drain_load <= last_7[0];
+      drain_load <= last_8[0];
       if (drain_load) begin
         drain_valid <= 1'b1;
         drain_position <= '0;
@@ -107,7 +116,7 @@ module ncd_mac_array #(
   logic [GROUPS-1:0] group_clk;
 
   for (genvar g = 0; g < GROUPS; g++) begin : gen_gate
-    assign group_enable[g] = valid_4[g] | valid_5[g] | valid_6[g] | valid_7[g] | valid_8[g] | drain_valid;
+    assign group_enable[g] = valid_4[g] | valid_5[g] | valid_6[g] | valid_7[g] | valid_8[g] | valid_9[g] | drain_valid;
 
     ncd_clock_gate u_gate (
       .clk        (clk),
@@ -135,8 +144,8 @@ module ncd_mac_array #(
       .clk       (group_clk[GROUP]),
       .weight    (weight_group[8*l +: 8]),
       .activation(act_group[8*GROUP +: 8]),
-      .first     (first_6[GROUP]),
-      .last      (last_7[GROUP]),
+      .first     (first_7[GROUP]),
+      .last      (last_8[GROUP]),
       .drain_in  (drain_in),
       .drain_out (lane_drain[l])
     );

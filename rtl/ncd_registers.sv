@@ -67,6 +67,7 @@ module ncd_registers (
   typedef enum logic [1:0] {
     S_IDLE,
     S_EXEC,
+    S_READ,
     S_RESP
   } state_t;
 
@@ -103,7 +104,8 @@ module ncd_registers (
   logic        refuse;
   logic        write_now;
   logic [15:0] read_word;
-  logic [15:0] layer_word;
+  logic [15:0] table_word;
+  logic [15:0] layer_part [4];
 
   assign running = control_run | frame_busy;
   assign req_ready = (state == S_IDLE);
@@ -160,8 +162,11 @@ module ncd_registers (
           if (cmd_kind == KIND_WRITE) begin
             state <= S_IDLE;
           end else begin
-            state <= S_RESP;
+            state <= S_READ;
           end
+        end
+        S_READ: begin
+          state <= S_RESP;
         end
         S_RESP: begin
           if (resp_ready) begin
@@ -182,26 +187,53 @@ module ncd_registers (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resp_valid <= 1'b0;
-    end else if (state == S_EXEC && cmd_kind != KIND_WRITE) begin
+    end else if (state == S_READ) begin
       resp_valid <= 1'b1;
     end else if (resp_ready) begin
       resp_valid <= 1'b0;
     end
   end
 
+  // read stage, sampled in the execute cycle, the words still split by source
+  logic        read_clk;
+  logic [15:0] read_other;
+  logic [15:0] read_table;
+  logic [15:0] read_layer [4];
+  logic        read_error;
+
+  ncd_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (state == S_EXEC),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_other <= read_word;
+    read_table <= table_word;
+    for (int g = 0; g < 4; g++) begin
+      read_layer[g] <= {16{in_layer}} & layer_part[g];
+    end
+    read_error <= (cmd_kind == KIND_END) && refused_any;
+  end
+
   logic response_clk;
 
   ncd_clock_gate u_response_gate (
     .clk        (clk),
-    .enable     (state == S_EXEC),
+    .enable     (state == S_READ),
     .test_enable(scan_en),
     .gated_clk  (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
     resp_kind <= (cmd_kind != KIND_READ);
-    resp_data <= (cmd_kind == KIND_READ) ? read_word : 16'h0000;
-    resp_error <= (cmd_kind == KIND_END) && refused_any;
+    if (cmd_kind == KIND_READ) begin
+      resp_data <= read_other | read_table | read_layer[0] | read_layer[1] | read_layer[2] | read_layer[3];
+    end else begin
+      resp_data <= 16'h0000;
+    end
+    resp_error <= read_error;
   end
 
   always_ff @(posedge clk) begin
@@ -529,10 +561,12 @@ module ncd_registers (
 
   // read path, one-hot layer and field selects from the capture stage
   always_comb begin
-    layer_word = '0;
+    for (int g = 0; g < 4; g++) begin
+      layer_part[g] = '0;
+    end
     for (int l = 0; l < 16; l++) begin
       if (cmd_layer[l]) begin
-        layer_word = layer_word
+        layer_part[l / 4] = layer_part[l / 4]
           | ({16{cmd_field[0]}} & {layer_groups[l], layer_stride[l], 1'b0, layer_taps[l], layer_func[l], layer_kind[l]})
           | ({16{cmd_field[1]}} & {6'd0, layer_rate[l]})
           | ({16{cmd_field[2]}} & {layer_a_vec[l], 2'd0, layer_a_base[l]})
@@ -575,12 +609,17 @@ module ncd_registers (
       end else begin
         read_word = {6'd0, context_addr[cmd_low[4:1]]};
       end
-    end else if (in_layer) begin
-      read_word = layer_word;
-    end else if (in_weight) begin
-      read_word = weight_stage[cmd_low[4:0]];
-    end else if (in_cb) begin
-      read_word = cb_stage[cmd_low[3:0]];
+    end
+  end
+
+  // staged rows and entries
+  always_comb begin
+    table_word = '0;
+    if (in_weight) begin
+      table_word = weight_stage[cmd_low[4:0]];
+    end
+    if (in_cb) begin
+      table_word = cb_stage[cmd_low[3:0]];
     end
   end
 

@@ -13,7 +13,8 @@ module ncd_requant (
   logic [15:0]        mult_high_q;
   logic signed [20:0] partial_low [4];
   logic signed [19:0] partial_high [4];
-  logic signed [24:0] pair_low [2];
+  logic [32:0]        save_low;
+  logic [32:0]        carry_low;
   logic signed [23:0] pair_high [2];
   logic signed [32:0] sum_low;
   logic signed [31:0] sum_high;
@@ -45,23 +46,63 @@ module ncd_requant (
     end
   end
 
-  // stage 3: nibble pairs, one multiplier byte each
+  // stage 3: the low half and the rounding constant reduced to a sum and a carry word,
+  // the high half in nibble pairs
+  // the low half carries the rounding constant as a fifth operand, so its carry-propagate add
+  // waits for stage 4 to keep stage 4 at a plain two-operand add
+  logic [32:0] low_term [5];
+  logic [32:0] save_first;
+  logic [32:0] carry_first;
+  logic [32:0] save_second;
+  logic [32:0] carry_second;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      low_term[i] = 33'(partial_low[i]) <<< (4 * i);
+    end
+    low_term[4] = {2'b00, round};
+    save_first = low_term[0] ^ low_term[1] ^ low_term[2];
+    carry_first = ((low_term[0] & low_term[1]) | (low_term[0] & low_term[2]) | (low_term[1] & low_term[2])) << 1;
+    save_second = low_term[3] ^ low_term[4] ^ save_first;
+    carry_second = ((low_term[3] & low_term[4]) | (low_term[3] & save_first) | (low_term[4] & save_first)) << 1;
+  end
+
   always_ff @(posedge clk) begin
+    save_low <= save_second ^ carry_first ^ carry_second;
+    carry_low <= ((save_second & carry_first) | (save_second & carry_second) | (carry_first & carry_second)) << 1;
     for (int j = 0; j < 2; j++) begin
-      pair_low[j] <= 25'(partial_low[2*j]) + (25'(partial_low[2*j + 1]) <<< 4);
       pair_high[j] <= 24'(partial_high[2*j]) + (24'(partial_high[2*j + 1]) <<< 4);
     end
   end
 
-  // stage 4: each half times the whole multiplier, rounding constant folded into the low half
+  // stage 4: each half times the whole multiplier
   always_ff @(posedge clk) begin
-    sum_low <= 33'(pair_low[0]) + (33'(pair_low[1]) <<< 8) + $signed({2'b00, round});
+    sum_low <= $signed(save_low + carry_low);
     sum_high <= 32'(pair_high[0]) + (32'(pair_high[1]) <<< 8);
   end
 
-  // stage 5
+  // stage 5: the upper product half is picked by the middle carry and the low half sign
+  logic [16:0] middle;
+  logic [15:0] upper_base;
+  logic [15:0] upper_up;
+  logic [15:0] upper_down;
+  logic [15:0] upper;
+
+  assign middle = {1'b0, sum_low[31:16]} + {1'b0, sum_high[15:0]};
+  assign upper_base = sum_high[31:16];
+  assign upper_up = upper_base + 16'd1;
+  assign upper_down = upper_base - 16'd1;
+
+  always_comb begin
+    unique case ({middle[16], sum_low[32]})
+      2'b10: upper = upper_up;
+      2'b01: upper = upper_down;
+      default: upper = upper_base;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
-    product <= 48'(sum_low) + (48'(sum_high) <<< 16);
+    product <= {upper, middle[15:0], sum_low[15:0]};
   end
 
   // stage 6: only the low half and a fit flag reach the saturation

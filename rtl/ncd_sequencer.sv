@@ -782,6 +782,8 @@ module ncd_sequencer #(
     end
   end
 
+  // the state memory registers its own copy of the call, which relies on the call being stable
+  // from F_CHECK until the last state write has left
   assign state_call = call;
   assign fresh_call = call;
   assign frame_call = call;

@@ -11,13 +11,30 @@ module ncd_state_memory (
 
   logic [255:0] macro_rdata [8];
 
+  // call copies beside the macros
+  // the call holds for a whole frame and changes several cycles before the first access of the
+  // next one, so a registered copy adds no latency
+  logic [2:0] call_macro;
+
+  always_ff @(posedge clk) begin
+    call_macro <= state_call[5:3];
+  end
+
   // call c owns words (c mod 8) * 32 .. + 31 of macro c / 8
   for (genvar m = 0; m < 8; m++) begin : g_macro
+    logic [2:0] macro_call;
+    logic       macro_hit;
+
+    always_ff @(posedge clk) begin
+      macro_call <= state_call[2:0];
+      macro_hit <= state_call[5:3] == 3'(m);
+    end
+
     ncd_sram_256x256 u_sram (
       .clk  (clk),
-      .ce   (state_valid && state_call[5:3] == 3'(m)),
+      .ce   (state_valid && macro_hit),
       .we   (state_write),
-      .addr ({state_call[2:0], state_word}),
+      .addr ({macro_call, state_word}),
       .wdata(state_wdata),
       .rdata(macro_rdata[m])
     );
@@ -37,7 +54,7 @@ module ncd_state_memory (
       for (int i = 0; i < 8; i++) begin
         read_select[i] = state_valid
                       && !state_write
-                      && state_call[5:3] == 3'(2 * k + i / 4)
+                      && call_macro == 3'(2 * k + i / 4)
                       && state_slice == 2'(i % 4);
       end
     end
