@@ -71,7 +71,7 @@ foreach macro {fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeregfile_64x64
   }
 }
 
-# scan ports by the clock of their chain: chains 0 to 59 core, 60 pcm, 61 to 63 ring
+# scan ports by the clock of their chain: chains 0 to 67 core, 68 pcm, 69 to 71 ring
 proc scan_ports {first last} {
   set inputs {}
   set outputs {}
@@ -81,9 +81,9 @@ proc scan_ports {first last} {
   }
   return [list $inputs $outputs]
 }
-set core_scan [scan_ports 0 59]
-set pcm_scan [scan_ports 60 60]
-set ring_scan [scan_ports 61 63]
+set core_scan [scan_ports 0 67]
+set pcm_scan [scan_ports 68 68]
+set ring_scan [scan_ports 69 71]
 
 if {$mode eq "shift"} {
   # every port in shift, timed against the core clock, and each scan port against its chain's clock

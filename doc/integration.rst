@@ -85,10 +85,10 @@ Scan
      - 1 selects scan shift. It is also the test enable of every clock gate.
    * - ``test_mode``
      - 1 during every test mode. Every synchronized reset and flush handshake then follows the primary reset pin of its domain, so that shifting never resets a flop.
-   * - ``scan_in[63:0]``
-     - Inputs of the 64 scan chains
-   * - ``scan_out[63:0]``
-     - Outputs of the 64 scan chains
+   * - ``scan_in[71:0]``
+     - Inputs of the 72 scan chains (0 to 67 on core_clk, 68 on pcm_clk, 69 to 71 on ring_clk)
+   * - ``scan_out[71:0]``
+     - Outputs of the 72 scan chains
 
 The chains are stitched after placement.
 No chain holds more than 450 flops, and each chain stays inside one clock domain, so no lockup latches are needed.

@@ -648,10 +648,10 @@ A BUFx4 (the port driver that the limits assume) driving 84 um of wire, about 12
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[15:0]``, ``ring_in_valid``, ``ring_in_start``, ``ring_out_data[15:0]``, ``ring_out_valid``, ``ring_out_start``
      - North, above the west street
    * - Test inputs
-     - ``scan_en``, ``test_mode``, ``scan_in[63:0]``
+     - ``scan_en``, ``test_mode``, ``scan_in[71:0]``
      - South, below the west street
    * - Test outputs
-     - ``scan_out[63:0]``
+     - ``scan_out[71:0]``
      - South, below the east street
 
 Signals use M1 to M7, and M8 and M9 carry power only.

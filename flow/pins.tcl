@@ -37,8 +37,8 @@ set_io_pin_constraint -pin_names [concat [get_ports ring_*]] -region [span top $
 # chains are stitched in slices from west to east, so the lower half of the core chains ends in the west, and so do the ring chains beside the ring node
 set west_scan {scan_en test_mode}
 set east_scan {}
-for {set chain 0} {$chain < 64} {incr chain} {
-  if {$chain < 30 || $chain > 60} {
+for {set chain 0} {$chain < 72} {incr chain} {
+  if {$chain < 34 || $chain > 68} {
     lappend west_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
   } else {
     lappend east_scan "scan_in\[$chain\]" "scan_out\[$chain\]"

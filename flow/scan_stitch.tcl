@@ -108,7 +108,7 @@ foreach inst $flops {
 # of a chain lie next to the south scan pins
 # every scan port gets a chain, and each domain owns a fixed range of ports, so that the constraints can
 # time each port against its own clock
-set port_ranges {core_clk {0 60} pcm_clk {60 1} ring_clk {61 3}}
+set port_ranges {core_clk {0 68} pcm_clk {68 1} ring_clk {69 3}}
 set band [expr { 5.4 * [$block getDbUnitsPerMicron] }]
 set chains {}
 foreach clock [lsort [dict keys $domains]] {

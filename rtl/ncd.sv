@@ -29,8 +29,8 @@ module ncd #(
 
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [63:0] scan_in,
-  output logic [63:0] scan_out
+  input  logic [71:0] scan_in,
+  output logic [71:0] scan_out
 );
 
   // resets

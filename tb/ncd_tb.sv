@@ -57,8 +57,8 @@ module ncd_tb;
   wire ring_out_start;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [63:0] scan_in = '0;
-  wire [63:0] scan_out;
+  logic [71:0] scan_in = '0;
+  wire [71:0] scan_out;
 
   ncd dut (
     .core_clk(core_clk),
