@@ -152,12 +152,12 @@ Ports
      - 1 replaces every synchronized reset and flush handshake by the primary reset pin of its domain. 0 in functional use.
    * - ``scan_in``
      - in
-     - 64
+     - 72
      -
      - Scan chain inputs
    * - ``scan_out``
      - out
-     - 64
+     - 72
      -
      - Scan chain outputs. The RTL drives 0, and the scan-inserted netlist drives the chains.
 
