@@ -314,8 +314,9 @@ Edge 0 is the registered output of the sequencer.
      - Lane weight operand
      - Lane activation operand
 
-Inside a lane the multiply takes two stages (edges 6 and 7), and the 32-bit accumulate with its clear multiplexer closes in one cycle at edge 8.
-The first product of a group loads the accumulator instead of adding, and the drain register loads at edge 9.
+Inside a lane the multiply takes three stages (edges 6 to 8): four 8x2 digit products, two 12-bit sums, then the 16-bit product.
+The 32-bit accumulate with its clear multiplexer closes in one cycle at edge 9, as a 16-bit add whose upper half is chosen from the base, the base plus one or the base minus one by the lower carry and the product's sign.
+The first product of a group loads the accumulator instead of adding, and the drain register loads at edge 10.
 Every register on the broadcast and weight trees drives at most 8 loads, so that the 70 ps data slew is met without long buffer chains.
 Four drain chains of ``LANES``/4 lanes feed four requantization pipelines, so a step with 16 or more columns never waits for the drain.
 
@@ -544,6 +545,7 @@ With the planned cell area the 66% rule gives about 151,400 um2 of core, 477 x 3
 The macros take 86,929 um2 and the standard cells about 13,000 um2 (80,000 cells at about 0.16 um2).
 The macro groups and the two vertical streets between them need 509 um across, so the floorplan uses a core of 509.4 x 339.7 um until RTL freeze, in which the macros and the planned cells fill 58%.
 Reaching 66% at that width takes about 27,000 um2 of cells and taps.
+The first full synthesis gave about 100,000 cells and 31,000 um2 of cells and taps after routing (run r08), which fill 68% of this core, so the outline must grow to about 520 x 347 um at RTL freeze.
 The outline is fixed at RTL freeze from the placed cell area.
 
 The data flow sets the arrangement.
