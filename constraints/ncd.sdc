@@ -109,13 +109,13 @@ if {$mode eq "shift"} {
 
   # scan ports in functional mode, each against its chain's clock
   # only shift uses them, and the tester drives scan enable and test mode as static levels here
-  set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$outside -max 10 [get_ports {scan_en test_mode}]
   set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
   foreach {clock ports} [list core_clk $core_scan pcm_clk $pcm_scan ring_clk $ring_scan] {
     set scan_outside [at_mean_arrival $clock]
-    set_input_delay {*}$scan_outside -max 0 [get_ports [lindex $ports 0]]
+    set_input_delay {*}$scan_outside -max 10 [get_ports [lindex $ports 0]]
     set_input_delay {*}$scan_outside -min 0 [get_ports [lindex $ports 0]]
-    set_output_delay {*}$scan_outside -max 0 [get_ports [lindex $ports 1]]
+    set_output_delay {*}$scan_outside -max 10 [get_ports [lindex $ports 1]]
     set_output_delay {*}$scan_outside -min 0 [get_ports [lindex $ports 1]]
   }
 

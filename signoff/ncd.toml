@@ -75,14 +75,14 @@ scheme = "qualified"
 from = ["u_ring_node.u_request_fifo.mem", "u_ring_node.u_response_fifo.mem", "u_pcm_fifo.u_descriptor.mem"]
 reason = "FIFO words, read only behind the synchronized write pointer of their FIFO"
 
-# scan ports in functional mode: the chains carry nothing there, so the constraints give no outside time
+# scan ports in functional mode: the chains carry nothing there, so the constraints give them 10 ps outside
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.01]
+output_ns = [0.0, 0.01]
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.01]
