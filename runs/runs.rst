@@ -90,3 +90,12 @@ A record of each run that decided something is beside this table.
      - 881
      - 0
      - 68.2% after routing
+   * - r09
+     - bfc302b
+     - final (fill, GDS)
+     - -115
+     - -12,077
+     - 4.3
+     - 1,665
+     - 0
+     - 66.9% after placement, 69.1% after routing
