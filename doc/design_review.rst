@@ -84,12 +84,12 @@ The testbench runs are those of the specification, section Verification.
      - High
      - A call opened while its ID is still being decoded starts its first frame from the old session's state, because the store at the end of the frame in progress cleared the fresh bit.
      - The fresh bit is cleared at the state load, not at the store. An open wins over a load in the same cycle and drops the call's pending packet.
-     - fresh (passes in the sign-off bench check)
+     - fresh, with a call reopened while its own frame decodes (passes in the sign-off bench check)
    * - S3
      - High
      - A reset of one side of the PCM FIFO leaves the two pointers unequal, so stale words are sent as a packet after the reset.
      - A flush handshake zeroes both pointers with both sides closed. Synchronized pointers are compared only two cycles after the flush request, so a pointer cannot overtake it.
-     - core_reset, pcm_reset, reset_min, reset_sweep (passes in the sign-off bench check)
+     - core_reset, pcm_reset, reset_min, reset_sweep (passes in the sign-off bench check). The bench's synchronizers have equal delays, so the case of a pointer crossing a cycle before the flush request is held by the two-cycle delay in the design and is not simulated.
    * - S4
      - High
      - Ring responses collide with forwarded traffic when several requests are on the ring at once.
@@ -99,7 +99,7 @@ The testbench runs are those of the specification, section Verification.
      - High
      - A clock port in the middle of the south edge lands on the south weight row, which is flush with the edge and has no central channel, so the port is 84 um from the first possible buffer. Its BUFx4 port driver alone reaches the 45 ps clock slew limit on that wire.
      - Clock ports are placed where rows reach the core edge (``core_clk`` in the lower codebook street on the west edge, ``ring_clk`` above the west street on the north edge, ``pcm_clk`` in the lower street of the state group on the east edge), with the first trunk buffer beside each port.
-     - Floorplan check of pin sides, and the electrical check at SS after the clock tree (floorplan check passes on run r07; electrical check not yet run)
+     - Floorplan check of pin sides, and the electrical check at SS after the clock tree (floorplan check passes on run r09; the first buffer stands 2.4 um from ``core_clk``, 3.2 um from ``ring_clk`` and 16.8 um from ``pcm_clk`` in run r08; for the electrical check see the sign-off record)
 
 IR drop could not be recomputed from the specification in the first review, because the kit gives M8 and M9 no resistance and no bump pitch was given.
 The specification now states the assumed bump array, and the first IR run covers it (not run yet).
