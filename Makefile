@@ -56,6 +56,7 @@ check-floorplan: $(LAYOUT_RESULTS)/3_place.def
 
 ci: model-test bench
 	$(MAKE) route
+	mkdir -p $(BUILD_DIR)/equiv
 	$(MAKE) equiv NETLIST=$(LAYOUT_RESULTS)/5_route.odb
 	$(MAKE) early check-floorplan
 	$(MAKE) $(BUILD_DIR)/route_figures.txt
@@ -83,6 +84,7 @@ own-checks:
 # the whole sign-off: every stage to GDS, the command, then the project's own scripts
 signoff:
 	$(MAKE) final
+	mkdir -p $(BUILD_DIR)/equiv
 	$(MAKE) equiv NETLIST=$(FINAL_NETLIST)
 	signoff run signoff/ncd.toml -j 4
 	$(MAKE) own-checks
