@@ -10,5 +10,5 @@ All 60 chains of that run shifted exactly, for example::
    SCAN SHIFT PASS
 
 Building the netlist took about 70 minutes on two threads, almost all of it in the C++ compiler.
-The check failed on a netlist with one scan input reconnected to the wrong stage while it was written.
+The check was seen to fail when it was written, on a small stand-in netlist with one scan input reconnected to the wrong stage.
 The 72 chains of runs r08 and r09 have not been simulated yet.
