@@ -33,4 +33,6 @@ From the reports::
 The worst setup path here runs from ``scan_in[63]`` into a ring-domain scan input: the constraints of the final commit give ports 69 to 71 to the ring chains, while r08 was stitched with ports 61 to 63 on them, so this path is an artefact of judging r08 with later constraints.
 The other setup misses are the arithmetic and macro-skew paths of the run records.
 The transition misses sit on nets that the flow did not repair: the inverted test-mode select of the three reset bypass cells, shared across the die after synthesis merged the three inverters, and a few long data nets.
-The IR drop is the grid's own, fed over every M9 strap, since no bump sources are given to the check yet; the worst point lies at the macros, whose supply reaches their M4 pins only through the M5 straps of the macro grid.
+The IR drop is the grid's own, fed over every M9 strap, since no bump sources are given to the check yet.
+Only one point misses: the supply pin of the PCM FIFO's register file macro at the east edge (0.659 V at x 506.3, y 106.9 um); the next worst points, the row ends beside it, are at 0.684 V (2.2%).
+That small macro sits in a street off the macro grid's straps, so its pin is fed through the M1 rails.
