@@ -35,4 +35,4 @@ The other setup misses are the arithmetic and macro-skew paths of the run record
 The transition misses sit on nets that the flow did not repair: the inverted test-mode select of the three reset bypass cells, shared across the die after synthesis merged the three inverters, and a few long data nets.
 The IR drop is the grid's own, fed over every M9 strap, since no bump sources are given to the check yet.
 Only one point misses: the supply pin of the PCM FIFO's register file macro at the east edge (0.659 V at x 506.3, y 106.9 um); the next worst points, the row ends beside it, are at 0.684 V (2.2%).
-That small macro sits in a street off the macro grid's straps, so its pin is fed through the M1 rails.
+Why that pin alone drops 41 mV is not yet known; the join between the macro's supply pins and the M5 straps of the macro grid over it is the first thing to check.
