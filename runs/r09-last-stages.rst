@@ -43,3 +43,7 @@ It is now the codebook macro's read into its byte register, where the macro's cl
 The tree builder puts the macros' clock pins on a tree of their own.
 The next step is the plan's: take the macro clock pins off before the tree is built and hang them on the register tree after it, which also moves the weight macros' address inputs (12 of the failing endpoints) and the row registers behind them.
 The clock trunk report finds the same kind of stubs as in r08 (216 of 1,194 trunk nets).
+
+The routed netlist of r09 holds 242,100 cells without fill and taps, against 106,300 from synthesis: setup repair added 57,900 buffers and 35,900 inverters (``rebuffer*``), hold repair 27,400 buffers and transition repair 12,200.
+The plan assumed about 80,000 placed cells.
+The rebuffering comes from repair chasing misses that are set by logic depth and macro skew, so the cell count should fall once those are mended; the next run should also hold repair back with an area price before the tree.
