@@ -49,7 +49,7 @@ The testbench runs are those of the specification, section Verification.
      - Medium
      - In scan shift, a value shifted through a reset synchronizer or a flush request from another domain resets flops in mid-shift.
      - With ``test_mode`` at 1, every synchronized reset and flush handshake is replaced by its primary reset pin. The ``shift`` mode holds ``test_mode`` at 1.
-     - Scan shift simulation through every chain on the scan-inserted netlist (not run yet)
+     - Scan shift simulation through every chain on the scan-inserted netlist (every chain of run r07 shifts exactly; the 72 chains of run r09 not simulated yet)
    * - R8
      - Medium
      - A weight row, layer entry or scale written while decoding runs either blocks the ring's request FIFO, since the ring has no ready, or lets the sequencer read a half-written layer entry.
@@ -69,7 +69,7 @@ The testbench runs are those of the specification, section Verification.
      - Medium
      - The frame ready output was budgeted against the full insertion delay of about 360 ps and found about 90 ps short.
      - None needed. The port budgets count from the mean clock arrival at the registers, so the insertion delay cancels, and port registers are kept within the clock check's window of that mean.
-     - Sign-off timing in both modes, with the port skew check (not run yet)
+     - Sign-off timing in both modes, with the port skew check (the early check passes sdc and constrained on run r09; the clocks check did not finish on run r08)
    * - R12
      - Medium
      - 850,000 cycles per 40-million-MAC frame is 47.1 MACs a cycle, below 48, and a frame average does not bound every 50,000-cycle window.
