@@ -2,14 +2,14 @@ Sign-off run on layout r09
 ==========================
 
 The sign-off command ran on the routed layout of run r09, the layout of the final RTL (``signoff run signoff/ncd.toml -j 4 -D layout=... -D synth=...``), from 23:27 UTC.
-The session ended while it was still running, so only the checks below have results; ir, power, drc, routing, macros, gatesim, mutants, clocks, sdc, constrained, exceptions, goals and record were not finished on r09 and have no result here.
+The session ended while it was still running, so only the checks below have results; ir, drc, routing, macros, gatesim, mutants, clocks, sdc, constrained, exceptions, goals and record were not finished on r09 and have no result here.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - lock, design, size, structure, bench, placement, coverage, equiv, crossings, grid, rtl, lvs, parasitics, corners
+   * - lock, design, size, structure, bench, placement, coverage, equiv, crossings, grid, rtl, lvs, parasitics, corners, power
      - pass
    * - slack
      - fail: setup in func at SS, -86 ps over 291 of 69,655 endpoints (-5.7 ns in all); hold at TT and FF, -4.6 ps on 2 endpoints from ``s_axis_tdata[48]``
