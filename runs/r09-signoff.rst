@@ -2,7 +2,7 @@ Sign-off run on layout r09
 ==========================
 
 The sign-off command ran on the routed layout of run r09, the layout of the final RTL (``signoff run signoff/ncd.toml -j 4 -D layout=... -D synth=...``), from 23:27 UTC.
-The session ended while it was still running, so only the checks below have results; ir, drc, routing, macros, gatesim, mutants, clocks, sdc, constrained, exceptions, goals and record were not finished on r09 and have no result here.
+The session ended while it was still running, so only the checks below have results, with the IR drop read from its log (VDD 5.93%, at the same register file macro pin as on r08); drc, routing, macros, gatesim, mutants, clocks, sdc, constrained, exceptions, goals and record were not finished on r09 and have no result here.
 
 .. list-table::
    :header-rows: 1
