@@ -1,10 +1,12 @@
-# timing ECO on the routed database: repair on extracted parasitics, route again, fill again
+# timing ECO on the routed database: SLVT on failing paths, repair on extracted parasitics, route again, fill again
 # written over 5_route.odb, with the routed database before it kept as 5_route_pre_eco.odb
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_thread_count $::env(NUM_CORES)
 
 remove_fillers
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $::env(PROJECT_DIR)/flow/slvt_swap.tcl
 repair_routed_timing -rounds 3 -hold_margin 5 \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 filler_placement $::env(FILL_CELLS)

@@ -8,7 +8,7 @@ EQUIV_CLOCKS = core_clk ring_clk pcm_clk
 EQUIV_CONSTANTS = scan_en=0 test_mode=0
 EQUIV_REMOVED_PORTS = scan_out
 
-# libraries: SS logic of both flavors (the layout swaps some cells to RVT), macros as boxes
+# libraries: SS logic of every flavor the layout may use (SLVT on critical paths), macros as boxes
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_MACROS = fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeregfile_64x64
 equiv_cell_libs = $(foreach group,INVBUF_$(1)_SS_nldm_220122 AO_$(1)_SS_nldm_211120 OA_$(1)_SS_nldm_211120 SIMPLE_$(1)_SS_nldm_211120, \
@@ -28,7 +28,7 @@ EQUIV_REF = gatesyn ref --top $(EQUIV_TOP) --threads $(EQUIV_THREADS) \
 
 EQUIV_JOB = python3 $(PROJECT_DIR)/tools/equiv_job.py job --work $(EQUIV_WORK) --top $(EQUIV_TOP) \
 	--golden inputs/ref.v --boxes inputs/ref.v.boxes --netlist inputs/net.v \
-	$(addprefix --liberty ,$(call equiv_cell_libs,LVT) $(call equiv_cell_libs,RVT) $(EQUIV_MACRO_LIBS)) \
+	$(addprefix --liberty ,$(call equiv_cell_libs,LVT) $(call equiv_cell_libs,RVT) $(call equiv_cell_libs,SLVT) $(EQUIV_MACRO_LIBS)) \
 	$(addprefix --clock ,$(EQUIV_CLOCKS)) \
 	$(addprefix --constant ,$(EQUIV_CONSTANTS)) \
 	$(if $(wildcard $(BUILD_DIR)/synth/stages/hints.lec),--hints inputs/stages) \

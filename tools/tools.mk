@@ -9,13 +9,17 @@ SYNTH_RUN = SYNTH_THREADS=$(THREADS) gatesyn --run-record $(BUILD_DIR)/synth/run
 # the platform sets its own list, so the scan-less flops go on the command line
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_R
 
+# the platform adds fill of every flavour read; fill and decaps stay LVT
+LAYOUT_FILL = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_L)
+
 LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
 	WORK_HOME=$(BUILD_DIR)/flow \
 	OPENROAD_EXE=/usr/local/bin/laypnr \
 	NUM_CORES=$(THREADS) \
 	PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
-	DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	FILL_CELLS="$(LAYOUT_FILL)"
 
 LAYOUT_RESULTS = $(BUILD_DIR)/flow/results/asap7/ncd/base
 LAYOUT_SKIP_SYNTH = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
