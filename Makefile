@@ -5,7 +5,7 @@ include tools/tools.mk
 
 RTL_FILES := $(shell python3 scripts/design_files.py)
 
-.PHONY: eco own-checks signoff timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
+.PHONY: eco eco-once own-checks signoff timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
 
 all: final
 
@@ -24,8 +24,13 @@ $(LAYOUT_RESULTS)/1_2_yosys.v: $(BUILD_DIR)/synth/synth.v FORCE
 	cmp -s $< $@ || (cp $< $@ && rm -f $(LAYOUT_RESULTS)/1_synth.*)
 	cmp -s constraints/ncd.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc || (cp constraints/ncd.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc && rm -f $(LAYOUT_RESULTS)/1_synth.*)
 
-floorplan place cts route final: $(LAYOUT_RESULTS)/1_2_yosys.v
-	$(LAYOUT_MAKE) $(LAYOUT_SKIP_SYNTH) $(subst final,finish,$@)
+floorplan place cts route: $(LAYOUT_RESULTS)/1_2_yosys.v
+	$(LAYOUT_MAKE) $(LAYOUT_SKIP_SYNTH) $@
+
+# the routed-timing ECO runs once on each routed database, then fill and GDS
+final: route
+	$(MAKE) eco-once
+	$(LAYOUT_MAKE) $(LAYOUT_SKIP_SYNTH) finish
 
 clean-layout:
 	$(LAYOUT_MAKE) clean_floorplan clean_place clean_cts clean_route clean_finish
@@ -56,6 +61,7 @@ check-floorplan: $(LAYOUT_RESULTS)/3_place.def
 
 ci: model-test bench
 	$(MAKE) route
+	$(MAKE) eco-once
 	mkdir -p $(BUILD_DIR)/equiv
 	$(MAKE) equiv NETLIST=$(LAYOUT_RESULTS)/5_route.odb
 	$(MAKE) early check-floorplan
@@ -89,7 +95,14 @@ signoff:
 	signoff run signoff/ncd.toml -j 4
 	$(MAKE) own-checks
 
-# routed-timing ECO, then fill and GDS again from its database
+# routed-timing ECO; eco-once skips a database that the ECO wrote itself
 eco:
 	$(LAYOUT_ECO)
-	$(LAYOUT_MAKE) $(LAYOUT_SKIP_SYNTH) finish
+	cd $(LAYOUT_RESULTS) && sha1sum 5_route.odb > 5_route.eco
+
+eco-once:
+	@if [ -f $(LAYOUT_RESULTS)/5_route.eco ] && (cd $(LAYOUT_RESULTS) && sha1sum --status -c 5_route.eco); then \
+		echo "eco: 5_route.odb is already the ECO's"; \
+	else \
+		$(MAKE) eco; \
+	fi

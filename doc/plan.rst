@@ -571,11 +571,11 @@ The codebooks feed the latent gather next to the frame input on the west, and th
    * - Codebook group
      - 12 codebook
      - West end, three tiers of two facing pairs across 10 um channels, with a street of 44 um between the tiers
-     - Bottom and middle tiers MY and R0, top tier R180 and MX, so every tier faces its clock and address pins toward a street
+     - Bottom tier R180 and MX, middle and top tiers MY and R0, so every tier faces its read data pins toward the street that holds its byte selects
    * - State group
      - 8 state
      - East end, three tiers of one facing pair, and the fourth pair in the band at the east end of the rows
-     - Bottom and middle tiers and the band pair MY and R0, top tier R180 and MX
+     - Bottom and middle tiers and the band pair R180 and MX, top tier MY and R0, read data pins toward the pair registers
    * - Activation macros
      - 4 activation
      - Centre of the band, two facing pairs, beside the sequencer and the broadcast root
@@ -585,9 +585,10 @@ The codebooks feed the latent gather next to the frame input on the west, and th
      - East edge, in the lower street of the state group, next to the PCM pins
      - R0, pins facing west
 
-Every macro of the kit has all its signal pins on its west edge on M4, with the clock, address and enables at the top of that edge in R0.
-Mirroring brings these pins to the side that faces the logic, which keeps each macro clock pin within about 45 um of its driver.
-An unmirrored north-row macro would have its clock pin on the core edge, about 86 um from the nearest row.
+Every macro of the kit has all its signal pins on its west edge on M4, with the clock, address and enables at the top of that edge in R0 and the read data at its bottom.
+The weight rows face the clock and address pins toward the band, because one address fans out to all 16 weight macros and the pair registers take only a 2:1 select after the read.
+The codebooks and the state macros face their read data toward the street instead, because their reads feed a byte select or a pair register within the cycle, and the read data then has at most 37 um to go.
+Their clock and address pins stand about 80 um from the nearest row, at the far end of the channel.
 
 .. list-table::
    :header-rows: 1
@@ -703,10 +704,13 @@ Clock tree
 The trunk runs east along the street on M6 into the band and forms a spine on M6 along the band centre.
 M7 branches reach the band edges under the weight rows and the streets of both end groups.
 Trunk buffers are placed by script at the branch points, in sites reserved at the band edges and in the streets, because 41 macros leave few sites near the lanes and the channels have none.
-Every macro clock pin is driven from within about 45 um, since a longer wire alone exceeds the 45 ps clock slew.
+The weight macros' clock pins face the band and are driven from within about 45 um.
+The codebook and state macros' clock pins stand at the far end of their channel, about 80 um from the nearest leaf buffer, because those macros face their read data toward the street.
+That wire is about 1.6 kohm and 15 fF on M4, which keeps the slew at the pin near 35 ps, under the 45 ps limit.
 
 Every clock net above the final buffer-to-flop level is routed on M6 and M7 only.
 Macro clock pins hang on the register tree rather than a separate macro tree, to keep the hold repair at the macro inputs small.
+They are taken off their net before the tree is built and joined to the nearest ungated leaf of their own clock afterwards, since the tree builder would otherwise give them a tree of their own.
 The registers on port paths are kept within the clock check's window of the mean arrival, because the port budgets count from that mean.
 
 ``ring_clk`` enters on the north edge above the west street, with its first buffer beside the port, and has a small local tree for the ring node at the north-west corner of the band.

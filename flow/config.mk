@@ -9,8 +9,8 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/ncd.sdc
 export NCD_SDC = $(PROJECT_DIR)/constraints/ncd.sdc
 
-# libraries: LVT logic, macros with their typical views at both corners
-export ASAP7_USE_VT = LVT RVT
+# libraries: LVT logic with SLVT for critical cells, macros with their typical views at both corners
+export ASAP7_USE_VT = LVT RVT SLVT
 MACRO_NAMES = fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeregfile_64x64
 export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
@@ -41,13 +41,16 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export PLACE_DENSITY = 0.55
 export SKIP_INCREMENTAL_REPAIR = 0
 
-# LVT only: the RVT libraries are read for the port driver of the constraints, so no step may swap to them
+# threshold voltage stays as synthesis gave it: the repairs would otherwise turn most cells to SLVT,
+# so SLVT is given only to the clock buffers and, after routing, to the cells of failing paths.
+# RVT is read only for the port driver of the constraints and stays out of use by the dont-use list
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/sizing.tcl
 export SKIP_VT_SWAP = 1
 export SKIP_CRIT_VT_SWAP = 1
 
-# clock tree
+# clock tree: SLVT buffers, since the derates act on the whole insertion delay
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -buf_list "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L"
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -buf_list "BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 5

@@ -31,10 +31,15 @@ PIN_SIDES = [
     ("test_mode", "S"),
 ]
 
-# macros of the master flush with the edge, optionally only within an x window in um
+# macros flush with the edge, by instance name: weight rows face clock and address toward the band,
+# codebook and state tiers at the edges face read data toward their street
 MACRO_ORIENTATIONS = [
-    ("fakeram7_256x256", "N", None, {"MX", "R180"}),
-    ("fakeram7_256x256", "S", None, {"R0", "MY"}),
+    ("u_weight_read.*", "N", {"MX", "R180"}),
+    ("u_weight_read.*", "S", {"R0", "MY"}),
+    ("u_codebook.*", "N", {"R0", "MY"}),
+    ("u_codebook.*", "S", {"MX", "R180"}),
+    ("u_state_memory.*", "N", {"R0", "MY"}),
+    ("u_state_memory.*", "S", {"MX", "R180"}),
 ]
 
 DEF_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
@@ -215,10 +220,8 @@ def main():
 
     # macro orientation
     for name, master, box, orient in macros:
-        for rule_master, edge, window, allowed in MACRO_ORIENTATIONS:
-            if master != rule_master:
-                continue
-            if window and not (window[0] <= box[0] and box[2] <= window[1]):
+        for pattern, edge, allowed in MACRO_ORIENTATIONS:
+            if not fnmatch.fnmatchcase(name.replace("\\", ""), pattern):
                 continue
             flush = {"N": abs(box[3] - core[3]), "S": abs(box[1] - core[1]),
                      "E": abs(box[2] - core[2]), "W": abs(box[0] - core[0])}[edge] < 0.5
