@@ -9,8 +9,9 @@ SYNTH_RUN = SYNTH_THREADS=$(THREADS) gatesyn --run-record $(BUILD_DIR)/synth/run
 # the platform sets its own list, so the scan-less flops go on the command line
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_R
 
-# the platform adds fill of every flavour read; fill and decaps stay LVT
-LAYOUT_FILL = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_L)
+# the platform adds fill of every flavour read; the detailed placer needs fill of each implant in use,
+# which is LVT and SLVT, never RVT
+LAYOUT_FILL = $(foreach flavour,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
 
 LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
@@ -19,7 +20,8 @@ LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) \
 	PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
 	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
-	FILL_CELLS="$(LAYOUT_FILL)"
+	FILL_CELLS="$(LAYOUT_FILL)" \
+	PNR_WIDE_LATE_NETS=1 PNR_CLOSE_REACHABLE=1
 
 LAYOUT_RESULTS = $(BUILD_DIR)/flow/results/asap7/ncd/base
 LAYOUT_SKIP_SYNTH = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
