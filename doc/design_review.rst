@@ -58,8 +58,8 @@ The testbench runs are those of the specification, section Verification.
    * - R9
      - High
      - Channels of 10 um between facing macros, less the halos, hold no rows, so the pair registers and trunk buffers planned there cannot be placed.
-     - Channels carry wires only. The pair registers sit at the band edge, 47 to 84 um from the pins, and the stage still closes at about 420 ps of 669 ps.
-     - Placement run with the floorplan check and placed timing at SS (floorplan check passes on run r07; placed timing misses, see the run records)
+     - The pair registers sit at the band edge, 47 to 84 um from the pins. The channels keep 6 um of rows between the halos for the read data's first gates and the macro clock buffers (from run r12).
+     - Layout run with the floorplan check and timing at SS (floorplan check passes on run r12; the flow's routed timing meets there, see the run records)
    * - R10
      - High
      - A north-row macro in R0 has its clock pin on the core edge, about 86 um from the nearest row, and the wire alone gives about 80 ps of slew against 45 ps.

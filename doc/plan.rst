@@ -571,11 +571,11 @@ The codebooks feed the latent gather next to the frame input on the west, and th
    * - Codebook group
      - 12 codebook
      - West end, three tiers of two facing pairs across 10 um channels, with a street of 44 um between the tiers
-     - Bottom tier R180 and MX, middle and top tiers MY and R0, so every tier faces its read data pins toward the street that holds its byte selects
+     - Bottom and middle tiers MY and R0, top tier R180 and MX, so every tier faces its clock and address pins toward a street
    * - State group
      - 8 state
      - East end, three tiers of one facing pair, and the fourth pair in the band at the east end of the rows
-     - Bottom and middle tiers and the band pair R180 and MX, top tier MY and R0, read data pins toward the pair registers
+     - Bottom and middle tiers and the band pair MY and R0, top tier R180 and MX
    * - Activation macros
      - 4 activation
      - Centre of the band, two facing pairs, beside the sequencer and the broadcast root
@@ -586,9 +586,9 @@ The codebooks feed the latent gather next to the frame input on the west, and th
      - R0, pins facing west
 
 Every macro of the kit has all its signal pins on its west edge on M4, with the clock, address and enables at the top of that edge in R0 and the read data at its bottom.
-The weight rows face the clock and address pins toward the band, because one address fans out to all 16 weight macros and the pair registers take only a 2:1 select after the read.
-The codebooks and the state macros face their read data toward the street instead, because their reads feed a byte select or a pair register within the cycle, and the read data then has at most 37 um to go.
-Their clock and address pins stand about 80 um from the nearest row, at the far end of the channel.
+Mirroring brings the clock and address pins to the side that faces the logic, which keeps each macro clock pin within about 25 um of a row.
+Read data then leaves at the far end of the channel, up to 84 um from the registers, which the read's cycle allows once the macro clock matches its registers'.
+The macro clock pin has 25 fF, so a wire of 80 um or more to it cannot meet the 45 ps clock slew, and turning the read data toward the street instead (tried in run r10) failed the clock slew at every such macro.
 
 .. list-table::
    :header-rows: 1
@@ -614,10 +614,11 @@ The MAC array fills the band, lanes 0 to 31 in its north half and 32 to 63 in it
 Post-processing is east of the lanes, and the frame intake and the gather logic are in the codebook streets.
 The ring node sits at the north-west corner of the band, beside the west street.
 
-Every macro keeps a 2 um halo, and rows under 14 um wide beside a macro are blocked.
+Every macro keeps a 2 um halo, and the rows between halos are kept down to pieces of 4 um.
 The vertical streets keep 16 um of rows between the halos, so rows reach the north and south edges there.
-The channels between facing macros hold no rows and carry only wires (the macro obstructions reach M4 only, so M5 to M7 also run over the macros).
-The pair registers and their multiplexers therefore sit at the band edge below each channel, 47 to 84 um from the macro pins.
+The channels between facing macros keep 6 um of rows between the halos, so the first gates and buffers of the read data and the macro clock buffers stand beside the pins (the macro obstructions reach M4 only, so M5 to M7 also run over the macros).
+Without those rows, read data had to cross a macro to reach a row, and the codebook read missed by up to 189 ps after the tree (run r11); with them it closes (run r12).
+The pair registers stay at the band edge below each channel, held there by their regions.
 The band edges below the channels get soft blockages, 8 um deep and 6 um wider than the channel on each side, so that the placer leaves room for the pair registers and the trunk buffers.
 The rows have no central channel, because the backs of the two middle macros of each row abut at its centre.
 
@@ -703,14 +704,13 @@ Clock tree
 ``core_clk`` enters on the west edge in the lower codebook street, and its first trunk buffer stands beside the port.
 The trunk runs east along the street on M6 into the band and forms a spine on M6 along the band centre.
 M7 branches reach the band edges under the weight rows and the streets of both end groups.
-Trunk buffers are placed by script at the branch points, in sites reserved at the band edges and in the streets, because 41 macros leave few sites near the lanes and the channels have none.
-The weight macros' clock pins face the band and are driven from within about 45 um.
-The codebook and state macros' clock pins stand at the far end of their channel, about 80 um from the nearest leaf buffer, because those macros face their read data toward the street.
-That wire is about 1.6 kohm and 15 fF on M4, which keeps the slew at the pin near 35 ps, under the 45 ps limit.
+Trunk buffers are placed by script at the branch points, in sites reserved at the band edges and in the streets, because 41 macros leave few sites near the lanes and the channels only narrow ones.
+Every macro clock pin gets a buffer of its own within about 25 um, because its 25 fF on a shared leaf pushed the slew at the pin to 211 ps (run r10).
 
 Every clock net above the final buffer-to-flop level is routed on M6 and M7 only.
 Macro clock pins hang on the register tree rather than a separate macro tree, to keep the hold repair at the macro inputs small.
-They are taken off their net before the tree is built and joined to the nearest ungated leaf of their own clock afterwards, since the tree builder would otherwise give them a tree of their own.
+They are taken off their net before the tree is built, since the tree builder would otherwise give them a tree of their own.
+Afterwards each gets a buffer beside its pin, driven from the net that feeds the nearest ungated leaf buffer of its own clock, so the macro is clocked one buffer below the same branch as its registers.
 The registers on port paths are kept within the clock check's window of the mean arrival, because the port budgets count from that mean.
 
 ``ring_clk`` enters on the north edge above the west street, with its first buffer beside the port, and has a small local tree for the ring node at the north-west corner of the band.

@@ -90,9 +90,7 @@ for {set slot 0} {$slot < 8} {incr slot} {
   }
 }
 
-# codebooks, west end: three tiers of two facing pairs
-# read data leaves at the bottom of the pin edge in R0, so each tier turns that end toward the street
-# that holds its byte selects, and the clock and address pins take the far end
+# codebooks, west end: three tiers of two facing pairs, pins toward the nearest street
 set codebook_boxes {}
 set tier_y [list 0 [expr {$ram_narrow_h + $tier_street}] [expr {$core_height - $ram_narrow_h}]]
 for {set index 0} {$index < 12} {incr index} {
@@ -103,14 +101,14 @@ for {set index 0} {$index < 12} {incr index} {
     set x [expr {$x + $ram_narrow_w + $channel}]
   }
   set y [lindex $tier_y $tier]
-  set data_up [expr {$tier == 0}]
+  set faces_down [expr {$tier == 2}]
   if {$column % 2} {
-    set orientation [expr {$data_up ? "MX" : "R0"}]
+    set orientation [expr {$faces_down ? "MX" : "R0"}]
   } else {
-    set orientation [expr {$data_up ? "R180" : "MY"}]
+    set orientation [expr {$faces_down ? "R180" : "MY"}]
   }
   put [lindex $codebooks $index] $x $y $orientation
-  if {!$data_up} {
+  if {$faces_down} {
     lappend codebook_boxes $index [list [expr {$x - 4}] [expr {$y - 14}] [expr {$x + $ram_narrow_w + 4}] [expr {$y - 2}]]
   } else {
     lappend codebook_boxes $index [list [expr {$x - 4}] [expr {$y + $ram_narrow_h + 2}] [expr {$x + $ram_narrow_w + 4}] [expr {$y + $ram_narrow_h + 14}]]
@@ -118,7 +116,6 @@ for {set index 0} {$index < 12} {incr index} {
 }
 
 # state memory, east end: three tiers of one facing pair, the last pair at the east end of the band
-# read data toward the street that holds the pair registers, as for the codebooks
 set state_boxes {}
 for {set index 0} {$index < 8} {incr index} {
   set tier [expr {$index / 2}]
@@ -133,9 +130,9 @@ for {set index 0} {$index < 8} {incr index} {
     set faces_down 0
   }
   if {$column} {
-    set orientation [expr {$faces_down ? "R0" : "MX"}]
+    set orientation [expr {$faces_down ? "MX" : "R0"}]
   } else {
-    set orientation [expr {$faces_down ? "MY" : "R180"}]
+    set orientation [expr {$faces_down ? "R180" : "MY"}]
   }
   put [lindex $states $index] $x $y $orientation
   if {$column == 0} {

@@ -39,6 +39,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set macro_masters [lsort -unique $macro_masters]
 
+# the register file is narrower than the M7 pitch, so only one rail's M7 strap crossed it and the other
+# rail reached it through the cell rails alone (5.9% drop in the r08 and r09 sign-off); it gets M7 straps
+# of both rails of its own, down to its M5 straps and up to the M8 mesh
+set regfile_masters [lsearch -all -inline $macro_masters fakeregfile*]
+set macro_masters [lsearch -all -inline -not $macro_masters fakeregfile*]
+if { [llength $regfile_masters] > 0 } {
+  define_pdn_grid -macro -cells $regfile_masters -name regfile -voltage_domains CORE \
+    -halo {2 2 2 2} -grid_over_boundary
+  add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.6
+  add_pdn_stripe -grid regfile -layer M7 -width 0.544 -spacing 1.456 -pitch 4.0 -offset 0.5
+  add_pdn_connect -grid regfile -layers {M4 M5}
+  add_pdn_connect -grid regfile -layers {M5 M6}
+  add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid regfile -layers {M7 M8}
+}
+
 if { [llength $macro_masters] > 0 } {
   define_pdn_grid -macro -cells $macro_masters -name macros -voltage_domains CORE \
     -halo {2 2 2 2} -grid_over_boundary

@@ -36,7 +36,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# each macro clock pin gets a buffer of its own, fed from the net ahead of the nearest leaf buffer,
+# because the pin's 25 fF on a shared leaf breaks the 45 ps clock slew
 set block [ord::get_db_block]
+set macro_clock_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set index 0
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin net_name
   set iterm [[$block findInst $inst_name] findITerm $pin]
@@ -52,16 +56,28 @@ foreach entry $::macro_clock_pins {
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best $output
+      set best $inst
     }
   }
   if {$best eq ""} {
     error "post_cts: no leaf of $net_name for $inst_name/$pin"
   }
-  $iterm connect $best
-  puts "post_cts: $inst_name/$pin on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its buffer"
+  set feed [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $macro_clock_master clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "post_cts: $inst_name/$pin on clkbuf_macro_$index, fed by [$feed getName] of [$best getName] [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  incr index
 }
-
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -violators -digits 3
 # port budgets follow the built tree, so the constraints are read again before timing repair
 set ::clock_tree_built 1
 read_sdc $::env(NCD_SDC)

@@ -33,6 +33,10 @@ proc slvt_swap_round {limit} {
   return [list [llength $paths] $count]
 }
 
+# the routed database is timed with its built tree
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+
 for {set round 1} {$round <= 3} {incr round} {
   lassign [slvt_swap_round 100000] failing swapped
   puts "slvt swap round $round: $failing failing endpoints, $swapped cells to SLVT"

@@ -31,15 +31,15 @@ PIN_SIDES = [
     ("test_mode", "S"),
 ]
 
-# macros flush with the edge, by instance name: weight rows face clock and address toward the band,
-# codebook and state tiers at the edges face read data toward their street
+# macros flush with the edge, by instance name: every group faces its clock and address pins
+# toward the band or its street
 MACRO_ORIENTATIONS = [
     ("u_weight_read.*", "N", {"MX", "R180"}),
     ("u_weight_read.*", "S", {"R0", "MY"}),
-    ("u_codebook.*", "N", {"R0", "MY"}),
-    ("u_codebook.*", "S", {"MX", "R180"}),
-    ("u_state_memory.*", "N", {"R0", "MY"}),
-    ("u_state_memory.*", "S", {"MX", "R180"}),
+    ("u_codebook.*", "N", {"MX", "R180"}),
+    ("u_codebook.*", "S", {"R0", "MY"}),
+    ("u_state_memory.*", "N", {"MX", "R180"}),
+    ("u_state_memory.*", "S", {"R0", "MY"}),
 ]
 
 DEF_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
