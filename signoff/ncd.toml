@@ -1,4 +1,4 @@
-include = "signoff/ncd.limits.toml"
+include = ["signoff/ncd.limits.toml", "signoff/ncd.power.toml"]
 design = "design.json"
 patience = 3
 
