@@ -296,6 +296,7 @@ module ncd_pcm_fifo (
       in_packet <= 1'b0;
       fetch     <= 1'b0;
       out_valid <= 1'b0;
+      out_last  <= 1'b0;
       loaded    <= '0;
     end else begin
       fetch <= read_issue;
@@ -308,7 +309,8 @@ module ncd_pcm_fifo (
       end
 
       if (read_issue || fill_load) begin
-        loaded <= loaded + 1'b1;
+        loaded   <= loaded + 1'b1;
+        out_last <= loaded == PACKET_WORDS - 1'b1;
       end
 
       if (fetch || fill_load) begin
@@ -322,9 +324,6 @@ module ncd_pcm_fifo (
   always_ff @(posedge pcm_clk) begin
     if (packet_start) begin
       out_id <= descriptor_call;
-    end
-    if (read_issue || fill_load) begin
-      out_last <= loaded == PACKET_WORDS - 1'b1;
     end
     if (fetch) begin
       out_data <= macro_rdata;
