@@ -36,3 +36,4 @@ include $(PROJECT_DIR)/tools/equiv.mk
 
 # timing ECO on the routed database, as a stage of its own
 LAYOUT_ECO = $(LAYOUT_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/tools/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+include $(PROJECT_DIR)/tools/reset_x.mk
