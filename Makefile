@@ -51,7 +51,7 @@ model-test:
 	python3 -m pytest -q tests
 
 bench:
-	signoff run signoff/ncd.toml --only lock,design,bench,mutants -j 4 --out $(BUILD_DIR)/signoff/bench
+	signoff run signoff/ncd.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD_DIR)/signoff/bench
 
 early: $(LAYOUT_RESULTS)/3_place.def
 	signoff run signoff/ncd.toml --early $(LAYOUT_RESULTS)/3_place.def -j 4 --out $(BUILD_DIR)/signoff/early
@@ -59,7 +59,7 @@ early: $(LAYOUT_RESULTS)/3_place.def
 check-floorplan: $(LAYOUT_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py $(LAYOUT_RESULTS)/3_place.def --config flow/config.mk --chains $(LAYOUT_RESULTS)/scan_chains.json
 
-ci: model-test bench
+ci: model-test bench reset-x
 	$(MAKE) route
 	$(MAKE) eco-once
 	mkdir -p $(BUILD_DIR)/equiv
@@ -81,7 +81,7 @@ stage-only:
 # own sign-off scripts on the final layout
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
 FINAL_NETLIST = $(LAYOUT_RESULTS)/6_final.v
-own-checks:
+own-checks: reset-x
 	python3 scripts/check_floorplan.py $(FINAL_DEF) --config flow/config.mk --chains $(LAYOUT_RESULTS)/scan_chains.json
 	python3 scripts/clock_trunks.py $(FINAL_DEF) $(BUILD_DIR)/clock_trunks.txt
 	python3 scripts/vt_share.py $(FINAL_NETLIST)

@@ -53,7 +53,6 @@ def testbench(design, record, cycles, seed):
     chains = record["chains"]
     clocks = sorted({chain["clock"] for chain in chains})
     random.seed(seed)
-    patterns = [random.getrandbits(64) for _ in range(cycles)]
     scan_width = len(chains)
     connections = []
     for port, width in design.inputs.items():
@@ -73,6 +72,8 @@ def testbench(design, record, cycles, seed):
     ports = max(scan_ports) + 1
     if scan_width > ports:
         raise ValueError(f"{scan_width} chains for {ports} scan ports")
+    patterns = [random.getrandbits(ports) for _ in range(cycles)]
+    digits = (ports + 3) // 4
     checks = []
     for chain in chains:
         index, length, flip = chain["index"], chain["length"], chain["inversions"] % 2
@@ -86,12 +87,12 @@ def testbench(design, record, cycles, seed):
         for c in chains)
     check_list = "\n".join(checks)
     port_list = ",\n".join(connections)
-    table = "\n".join(f"    pattern[{i}] = 64'h{value:016x};" for i, value in enumerate(patterns))
+    table = "\n".join(f"    pattern[{i}] = {ports}'h{value:0{digits}x};" for i, value in enumerate(patterns))
     return f"""module scan_shift_tb;
   logic clock = 1'b0;
   logic [{ports - 1}:0] scan_in = '0;
   wire [{ports - 1}:0] scan_out;
-  logic [63:0] pattern [0:{cycles - 1}];
+  logic [{ports - 1}:0] pattern [0:{cycles - 1}];
   int errors [0:{ports - 1}];
   int failed = 0;
 
@@ -104,7 +105,7 @@ def testbench(design, record, cycles, seed):
     for (int i = 0; i < {ports}; i++)
       errors[i] = 0;
     for (int cycle = 0; cycle < {cycles}; cycle++) begin
-      scan_in = pattern[cycle][{ports - 1}:0];
+      scan_in = pattern[cycle];
       #5;
 {check_list}
       clock = 1'b1;
