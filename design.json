@@ -80,7 +80,8 @@
       "+test=ring_reset +seed=6",
       "+test=pcm_reset +seed=7",
       "+test=reset_min +seed=8",
-      "+test=reset_sweep +seed=9"
+      "+test=reset_sweep +seed=9",
+      "+test=deep +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

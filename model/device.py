@@ -304,6 +304,7 @@ class Device:
         self.refused = False
         self.weight_stage = [0] * 32
         self.cb_stage = [0] * 16
+        self.captures = None
 
     # ring registers
     def write(self, address, data):
@@ -411,7 +412,11 @@ class Device:
             call, indices = taken
             image = np.zeros((STATE_WORDS, 8), dtype=np.int8) if self.fresh[call] else self.state[call]
             self.fresh[call] = False
-            samples, stored = self.decoder.decode(self.regs, self.weights, self.codebooks, self.activation, image, indices)
+            capture = [] if self.captures is not None else None
+            samples, stored = self.decoder.decode(self.regs, self.weights, self.codebooks, self.activation, image, indices,
+                                                  capture)
+            if capture is not None:
+                self.captures.append(capture)
             self.state[call] = stored
             self.frames_done += 1
             packets.append((call, samples))

@@ -42,6 +42,7 @@ class Network:
     stage_scales: tuple
     seed: int
     bank: tuple = None
+    targets: tuple = (TARGET_ACT, TARGET_GRU, TARGET_PCM)
     configs: list = field(default_factory=list)
     runs: list = field(default_factory=list)
     weights: np.ndarray = None
@@ -106,6 +107,9 @@ class Network:
         for layer, config in enumerate(self.configs):
             for f, value in enumerate(config.to_fields()):
                 image.append((REG_LAYER + 16 * layer + f, value))
+        # the sequencer reads the PCM sample count of unused entries too, so the image clears them
+        for layer in range(len(self.configs), 16):
+            image.append((REG_LAYER + 16 * layer, 0))
         return image
 
     def weight_messages(self):
@@ -274,8 +278,7 @@ def calibrate(network, packets):
                 sums += int(np.sum(acc.astype(np.int64) ** 2))
                 count += acc.size
             spread = max(1, math.isqrt(sums // count))
-            kind = network.configs[index].kind
-            target = {KIND_ACT: TARGET_ACT, KIND_GRU: TARGET_GRU, KIND_PCM: TARGET_PCM}[kind]
+            target = network.targets[network.configs[index].kind]
             mult, shift = scale_for(target, spread)
             network.configs[index].mult = mult
             network.configs[index].shift = shift
@@ -356,19 +359,21 @@ STAGE_SCALES = (256, 160, 112, 80, 56, 40)
 
 def reference_specs(aliased=False):
     # activation map: macro m holds words 256m..256m+255, so each layer reads one macro and writes another
+    # aliased, every layer reads the 192 rows that the GRU and one bank hold, which keeps the ring load short,
+    # and every 32-row group of a layer spans both halves of a GRU group, so that no output has only zero weights
     w = (lambda base: base) if aliased else (lambda base: None)
     own = not aliased
     return [
-        act("tconv0", ELU, 1, 8, 32, out_base=256, out_len=8, wbase=w(128), own_rows=own),
-        act("tconv1", ELU, 1, 8, 32, out_base=64, out_len=16, wbase=w(112), own_rows=own),
+        act("tconv0", ELU, 1, 8, 32, out_base=256, out_len=8, wbase=w(48), own_rows=own),
+        act("tconv1", ELU, 1, 8, 32, out_base=64, out_len=16, wbase=w(16), own_rows=own),
         gru("gru2", 32, out_base=288, out_len=8, wbase=w(0)),
-        act("tconv3", ELU, 1, 10, 32, out_base=128, out_len=32, wbase=w(96), own_rows=own),
-        act("conv4", ELU, 5, 1, 64, out_base=320, out_len=8, wbase=w(64), own_rows=own),
-        act("conv5", ELU, 3, 1, 64, out_base=512, out_len=8, wbase=w(64), own_rows=own),
-        act("conv6", ELU, 3, 1, 64, out_base=384, out_len=8, wbase=w(32), own_rows=own),
-        act("conv7", ELU, 3, 1, 64, out_base=576, out_len=8, wbase=w(48), own_rows=own),
-        act("conv8", ELU, 3, 1, 64, out_base=768, out_len=8, wbase=w(64), own_rows=own),
-        pcm("pcm9", 1, 1, wbase=w(192), own_rows=own),
+        act("tconv3", ELU, 1, 10, 32, out_base=128, out_len=32, wbase=w(24), own_rows=own),
+        act("conv4", ELU, 5, 1, 64, out_base=320, out_len=8, wbase=w(16), own_rows=own),
+        act("conv5", ELU, 3, 1, 64, out_base=512, out_len=8, wbase=w(0), own_rows=own),
+        act("conv6", ELU, 3, 1, 64, out_base=384, out_len=8, wbase=w(0), own_rows=own),
+        act("conv7", ELU, 3, 1, 64, out_base=576, out_len=8, wbase=w(0), own_rows=own),
+        act("conv8", ELU, 3, 1, 64, out_base=768, out_len=8, wbase=w(0), own_rows=own),
+        pcm("pcm9", 1, 1, wbase=w(128), own_rows=own),
     ]
 
 
@@ -384,6 +389,36 @@ def small_specs():
     ]
 
 
+def tiny_specs():
+    # a short frame with context carried in the PCM layer's input ring, on one block of rows that straddles
+    # the boundary of weight pairs 6 and 7
+    return [
+        act("tconv0", ELU, 1, 2, 32, out_base=520, out_len=2, wbase=1776),
+        act("tconv1", SIGMOID, 1, 8, 8, out_base=776, out_len=16, wbase=1776, own_rows=False),
+        pcm("pcm2", 2, 40, wbase=1784, own_rows=False),
+    ]
+
+
+def deep_specs():
+    # eleven layers, the last at rate 32, so that the step counter of layer 10 passes 32; the rows at 240, 752
+    # and 1276 straddle the pair boundaries 256, 768 and 1280, so that every weight macro is read; the PCM
+    # layer has 8 input channels, so that its groups are padded, and 5 words a step, so that the FIFO can
+    # fill to exactly one word short of full
+    functions = (ELU, SIGMOID, TANH, NONE, TANH, ELU, SIGMOID)
+    bases = (256, 512, 800, 16, 272, 528)
+    specs = [act("layer0", ELU, 1, 1, 64, out_base=0, out_len=1, wbase=240, own_rows=False)]
+    for index in range(1, 7):
+        specs.append(act("layer%d" % index, functions[index], 1, 1, 64, out_base=bases[index - 1], out_len=1,
+                         wbase=240, own_rows=index == 1))
+    specs += [
+        act("layer7", TANH, 1, 4, 16, out_base=48, out_len=4, wbase=240, own_rows=False),
+        gru("layer8", 16, out_base=768, out_len=4, wbase=752),
+        act("layer9", SIGMOID, 2, 8, 8, out_base=304, out_len=8, wbase=240, own_rows=False),
+        pcm("layer10", 1, 20, wbase=1276),
+    ]
+    return specs
+
+
 _cache = {}
 
 
@@ -393,9 +428,13 @@ def network(name):
     if name == "reference":
         net = Network("reference", 64, reference_specs(), 0, 8, STAGE_SCALES, seed=11)
     elif name == "workload":
-        net = Network("workload", 64, reference_specs(aliased=True), 0, 8, STAGE_SCALES, seed=23, bank=(128, 128))
+        net = Network("workload", 64, reference_specs(aliased=True), 0, 8, STAGE_SCALES, seed=23, bank=(128, 64))
     elif name == "small":
         net = Network("small", 64, small_specs(), 0, 8, STAGE_SCALES, seed=37)
+    elif name == "tiny":
+        net = Network("tiny", 64, tiny_specs(), 1000, 8, STAGE_SCALES, seed=41, targets=(64, 64, TARGET_PCM))
+    elif name == "deep":
+        net = Network("deep", 64, deep_specs(), 1016, 8, STAGE_SCALES, seed=43, targets=(64, 64, TARGET_PCM))
     else:
         raise KeyError(name)
     net.build()

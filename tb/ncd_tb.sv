@@ -4,14 +4,14 @@ module ncd_tb;
 
   localparam int PACKET_WORDS = 160;
   localparam int CMD_FIELDS = 1 << 18;
-  localparam int PCM_FIELDS = 1 << 16;
+  localparam int PCM_FIELDS = 1 << 17;
   localparam int MAX_PACKETS = PCM_FIELDS / 4 / PACKET_WORDS;
   localparam logic [3:0] NODE = 4'd1;
   localparam int OPTIONAL = 1 << 20;
   localparam int PADDED = 1 << 21;
   localparam int RESET_NS = 100;
   localparam int WINDOW_CYCLES = 50000;
-  localparam int WORKLOAD_CYCLES = 64000;
+  localparam int WORKLOAD_CYCLES = 58000;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CONTROL = 16'h0001;
@@ -328,6 +328,7 @@ module ncd_tb;
   // pcm sink and scoreboard
 
   int ready_mode = 0;
+  bit ready_hold = 1'b0;
   int ready_phase_left = 0;
   int ready_phase_kind = 0;
   int sb_queue [64][$];
@@ -359,7 +360,28 @@ module ncd_tb;
   longint expected_macs [MAX_PACKETS * PACKET_WORDS];
   int expected_tid [MAX_PACKETS];
 
+  // mode 3 stalls the sink once at every word count modulo 20, so that the FIFO fills while the read
+  // pointer, its Gray code and the 5-word steps meet in every alignment
+  int stall_residue = 0;
+  int stall_word = -40;
+
   function automatic bit ready_value();
+    if (ready_hold)
+      return 1'b0;
+    if (ready_mode == 3) begin
+      if (ready_phase_left > 0) begin
+        ready_phase_left--;
+        return 1'b0;
+      end
+      if (stall_residue < 20 && sink_count % 20 == stall_residue
+          && (sink_count >= stall_word + 21 || sink_count < stall_word)) begin
+        stall_word = sink_count;
+        stall_residue++;
+        ready_phase_left = 300;
+        return 1'b0;
+      end
+      return random_below(4) != 0;
+    end
     case (ready_mode)
       0: return 1'b1;
       1: begin
@@ -456,7 +478,8 @@ module ncd_tb;
   task automatic take_word();
       if (sink_count == 0) begin
       sink_tid = m_axis_tid;
-      if (core_flush_window && pcm_cycle > core_flush_deadline)
+      if (core_flush_window && pcm_cycle > core_flush_deadline
+          && (sb_queue[m_axis_tid].size() == 0 || (sb_queue[m_axis_tid][0] & OPTIONAL) != 0))
         fail($sformatf("PCM packet for tid %0d started after the core reset", m_axis_tid));
     end else if (m_axis_tid !== sink_tid) begin
       fail($sformatf("m_axis_tid changed from %0d to %0d at word %0d", sink_tid, m_axis_tid, sink_count));
@@ -894,6 +917,11 @@ module ncd_tb;
         || (address >= ADDR_CB_STAGE && address <= ADDR_CB_COMMIT);
   endfunction
 
+  // the layer table, scales and both memories keep their contents through core reset
+  function automatic bit kept_by_core_reset(input logic [15:0] address);
+    return address >= ADDR_LAYER || (address >= ADDR_STAGE_SCALE && address < ADDR_STAGE_SCALE + 6);
+  endfunction
+
   function automatic logic [15:0] reset_value(input logic [15:0] address);
     return (address == ADDR_ID) ? ID_VALUE : 16'h0000;
   endfunction
@@ -1055,7 +1083,7 @@ module ncd_tb;
             i++;
           end
           expect_error = (cmd_mem[4 * i + 3] == 64'd2) ? 1 : 0;
-          if (!(skip_control && address == ADDR_CONTROL && length == 1) && !(partial_config && address >= ADDR_LAYER && address <= ADDR_WEIGHT_COMMIT)) begin
+          if (!(skip_control && address == ADDR_CONTROL && length == 1) && !(partial_config && kept_by_core_reset(address))) begin
             for (int k = 0; k < length; k++)
               if (expect_error == 0 && address + k < 1024)
                 shadow[address + k] = ring_data[k];
@@ -1118,19 +1146,27 @@ module ncd_tb;
     wait (!commands_go);
   endtask
 
+  // longer than a frame from its take to its first PCM word, and than a stall of the sink
+  function automatic int tail_cycles();
+    return (ready_mode == 1 || ready_mode == 3) ? 8000 : 3000;
+  endfunction
+
+  task automatic quiet_tail();
+    int seen = packets_received;
+    repeat (tail_cycles()) @(posedge core_clk);
+    if (packets_received != seen || sink_count != 0)
+      fail("PCM output continued after the last expected packet");
+  endtask
+
   task automatic finish_case();
       longint deadline = core_cycle + 2000000;
-    int seen;
     while (queued_packets() != 0 && core_cycle < deadline)
       @(posedge core_clk);
     if (queued_packets() != 0)
       for (int c = 0; c < 64; c++)
         if (sb_queue[c].size() != 0)
           fail($sformatf("%0d expected packets for tid %0d never arrived", sb_queue[c].size(), c));
-    seen = packets_received;
-    repeat (20000) @(posedge core_clk);
-    if (packets_received != seen || sink_count != 0)
-      fail("PCM output continued after the last expected packet");
+    quiet_tail();
   endtask
 
   task automatic run_case(input string name);
@@ -1404,7 +1440,7 @@ module ncd_tb;
     note("refusal while decoding, output checked against the case");
     hook_kind = 1;
     hook_done = 1'b0;
-    run_case("basic");
+    run_case("short");
     if (!hook_done)
       fail("the case never ran with RUN set, refusal during decoding not checked");
   endtask
@@ -1433,10 +1469,12 @@ module ncd_tb;
     frame_beat(beat, 1'b1, 0, 1'b0, now);
   endtask
 
+  // with no frame in progress the FIFO empties within 300 PCM cycles unless the sink stalls for long
   task automatic wait_quiet();
       longint deadline = core_cycle + 3000000;
+    int quiet = (ready_mode == 1 || ready_mode == 3) ? 1000 : 300;
     forever begin
-      while (pcm_cycle - last_word_pcm < 1000 && core_cycle < deadline)
+      while (pcm_cycle - last_word_pcm < quiet && core_cycle < deadline)
         @(negedge pcm_clk);
       if (core_cycle >= deadline) begin
         fail("PCM output never went quiet");
@@ -1445,10 +1483,10 @@ module ncd_tb;
       if (!core_rst_n || !run_written)
         return;
       ring_read(ADDR_STATUS, 1);
-      if (ring_data[0][1] == 1'b0 && pcm_cycle - last_word_pcm >= 1000) begin
+      if (ring_data[0][1] == 1'b0 && pcm_cycle - last_word_pcm >= quiet) begin
         repeat (20) @(negedge ring_clk);
         ring_read(ADDR_STATUS, 1);
-        if (ring_data[0][1] == 1'b0 && pcm_cycle - last_word_pcm >= 1000)
+        if (ring_data[0][1] == 1'b0 && pcm_cycle - last_word_pcm >= quiet)
           return;
       end
       repeat (50) @(negedge ring_clk);
@@ -1476,7 +1514,7 @@ module ncd_tb;
   endtask
 
   task automatic test_core_reset();
-      load_case("basic");
+      load_case("short");
     reset_all();
     expect_case();
     fork
@@ -1515,13 +1553,56 @@ module ncd_tb;
     run_commands(0, cmd_count, 1'b0);
     partial_config = 1'b0;
     finish_case();
+    core_reset_stalled_sink();
+  endtask
+
+  // the flush waits for the packet in progress, which the sink holds back, while a new frame starts
+  task automatic core_reset_stalled_sink();
+    int word = random_range(5, 150);
+    int polls = 0;
+    note($sformatf("core reset at word %0d of a packet held by m_axis_tready, frame started during the flush", word));
+    fork
+      send_repeat(0, 1'b0);
+      begin
+        wait (sink_count == word);
+        ready_hold = 1'b1;
+        repeat (3) @(negedge pcm_clk);
+        mark_outstanding(OPTIONAL | PADDED);
+        core_flush_window = 1'b1;
+        core_flush_deadline = pcm_cycle + 12;
+        core_rst_n = 1'b0;
+        #(RESET_NS + random_below(50));
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+    join
+    repeat (4) @(negedge ring_clk);
+    for (int i = 0; i < 10; i++)
+      shadow[i] = reset_value(16'(i));
+    partial_config = 1'b1;
+    configure();
+    partial_config = 1'b0;
+    send_repeat(1, 1'b0);
+    do begin
+      ring_read(ADDR_STATUS, 1);
+      polls++;
+    end while (ring_data[0][1] != 1'b1 && polls < 20);
+    if (ring_data[0][1] != 1'b1)
+      fail("no frame started after the core reset while the sink was held");
+    repeat (2000) @(posedge core_clk);
+    if (sink_count != word)
+      fail($sformatf("held packet moved from word %0d to %0d while m_axis_tready was low", word, sink_count));
+    ready_hold = 1'b0;
+    wait_all_expected(200000);
+    core_flush_window = 1'b0;
+    quiet_tail();
   endtask
 
   task automatic test_ring_reset();
       int longest = 0;
     int target = -1;
     int n = 0;
-    load_case("basic");
+    load_case("short");
     reset_all();
     expect_case();
     for (int i = 0; i < config_end; i++) begin
@@ -1537,7 +1618,7 @@ module ncd_tb;
       end
     end
     if (target < 0) begin
-      fail("basic case has no ring write to interrupt");
+      fail("case has no ring write to interrupt");
       return;
     end
     note($sformatf("ring reset inside a %0d-word write of the configuration", longest));
@@ -1584,7 +1665,7 @@ module ncd_tb;
   endtask
 
   task automatic test_pcm_reset();
-      load_case("basic");
+      load_case("short");
     reset_all();
     expect_case();
     case_done = 1'b0;
@@ -1651,7 +1732,7 @@ module ncd_tb;
   task automatic test_reset_min();
       int kinds [4] = '{0, 1, 2, 3};
     longint frame_cycles;
-    load_case("basic");
+    load_case("short");
     reset_all();
     configure();
     ready_mode = 2;
@@ -1736,7 +1817,7 @@ module ncd_tb;
       longint start_cycle;
     longint latency;
     longint first_word_delay;
-    load_case("basic");
+    load_case("short");
     reset_all();
 
     start_cycle = ring_cycle;
@@ -1892,6 +1973,25 @@ module ncd_tb;
     report_throughput();
   endtask
 
+  // layer table entries beyond LAYERS are unused, so a PCM kind with one sample there must change nothing
+  task automatic test_unused_layers();
+    int layers;
+    load_case("short");
+    reset_all();
+    expect_case();
+    run_commands(0, config_end, 1'b0);
+    layers = int'(shadow[ADDR_LAYERS][4:0]);
+    note($sformatf("layer table entries %0d to 15 set to PCM kind with one sample", layers));
+    for (int l = layers; l < 16; l++) begin
+      ring_data[0] = 16'h0002;
+      ring_write(ADDR_LAYER + 16'(16 * l), 1, 0);
+      ring_data[0] = 16'h0000;
+      ring_write(ADDR_LAYER + 16'(16 * l + 10), 1, 0);
+    end
+    run_commands(config_end, cmd_count, 1'b0);
+    finish_case();
+  endtask
+
   // main
 
   initial begin
@@ -1934,11 +2034,12 @@ module ncd_tb;
 
   initial begin
     wait (test_go);
-    if (test_name == "basic" || test_name == "fresh" || test_name == "errors" || test_name == "backpressure") begin
-      if (test_name == "backpressure") begin
-        ready_mode = 1;
+    if (test_name == "basic" || test_name == "fresh" || test_name == "errors" || test_name == "backpressure"
+        || test_name == "deep") begin
+      if (test_name == "backpressure" || test_name == "deep") begin
+        ready_mode = (test_name == "deep") ? 3 : 1;
         timeout_scale = 20;
-        run_case("basic");
+        run_case(test_name == "deep" ? "deep" : "basic");
       end else begin
         run_case(test_name);
       end
@@ -1988,6 +2089,14 @@ module ncd_tb;
 
   initial begin
     wait (test_go);
+    if (test_name == "unused_layers") begin
+      test_unused_layers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_go);
     if (test_name == "reset_sweep") begin
       test_reset_sweep();
       finish_run();
@@ -1995,8 +2104,8 @@ module ncd_tb;
   end
 
   initial begin
-    string names [11] = '{"workload", "basic", "fresh", "errors", "backpressure", "registers", "core_reset",
-                          "ring_reset", "pcm_reset", "reset_min", "reset_sweep"};
+    string names [13] = '{"workload", "basic", "fresh", "errors", "backpressure", "deep", "registers", "core_reset",
+                          "ring_reset", "pcm_reset", "reset_min", "reset_sweep", "unused_layers"};
     bit known = 1'b0;
     wait (test_go);
     foreach (names[i])

@@ -9,7 +9,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model import arith, make_cases, schedule  # noqa: E402
-from model.device import Device, REG_CONTROL, REG_LAYERS, REG_WEIGHT_COMMIT, REG_WEIGHT_STAGE  # noqa: E402
+from model.device import (  # noqa: E402
+    Device, KIND_ACT, KIND_GRU, KIND_PCM, REG_CALL_OPEN, REG_CB_COMMIT, REG_CONTROL, REG_LAYERS, REG_WEIGHT_COMMIT,
+    REG_WEIGHT_STAGE,
+)
 from model.network import network, statistics, calibration_packets  # noqa: E402
 
 
@@ -196,3 +199,130 @@ def test_cases_up_to_date(tmp_path):
         assert filecmp.cmp(os.path.join(cases, name), os.path.join(tmp_path, name), shallow=False), name
     size = sum(os.path.getsize(os.path.join(cases, name)) for name in os.listdir(cases))
     assert size < 2 * 1024 * 1024
+
+
+# reach of the cases
+def captured(make):
+    original = Device.__init__
+
+    def init(self, *args, **kwargs):
+        original(self, *args, **kwargs)
+        self.captures = []
+
+    Device.__init__ = init
+    try:
+        case = make()
+    finally:
+        Device.__init__ = original
+    return case
+
+
+def pwl_misses(case):
+    """(function, chain, segment) that no decoded value of the case reaches."""
+    hits = set()
+    for capture in case.device.captures:
+        for index, (kind, acc, q, y) in enumerate(capture):
+            config = case.net.configs[index]
+            if kind == "act" and config.func != arith.FUNC_NONE:
+                values = np.asarray(q).reshape(-1, config.groups * case.net.lanes)
+                for output in range(values.shape[1]):
+                    for segment in set(((values[:, output] >> 5) + 4).tolist()):
+                        hits.add((config.func, output % 4, segment))
+            elif kind == "gru":
+                gates = arith.requantize(acc, config.mult, config.shift, 8)
+                for chain in (0, 1):
+                    hits.update(("gate", chain, s) for s in ((gates[..., chain] >> 5) + 4).reshape(-1).tolist())
+                reset = arith.pwl(gates[..., 1], arith.FUNC_SIGMOID)
+                candidate = arith.saturate(gates[..., 2] + ((reset * gates[..., 3] + 16) >> 5), 8)
+                hits.update(("candidate", 0, s) for s in ((candidate >> 5) + 4).reshape(-1).tolist())
+    wanted = {(f, k, s) for f in (arith.FUNC_ELU, arith.FUNC_SIGMOID, arith.FUNC_TANH) for k in range(4) for s in range(8)}
+    wanted |= {("gate", k, s) for k in (0, 1) for s in range(8)} | {("candidate", 0, s) for s in range(8)}
+    return wanted - hits
+
+
+def test_pwl_segments_reached():
+    assert not pwl_misses(captured(make_cases.deep))
+    assert (arith.FUNC_TANH, 3, 6) in pwl_misses(captured(make_cases.basic))
+
+
+def weight_macro_misses(net):
+    """Weight macros (pair, half) that no layer reads with at least two different rows."""
+    rows = {}
+    for config in net.configs:
+        for row in range(config.wbase, config.wbase + config.groups * config.cols):
+            for half in (0, 1):
+                data = net.weights[row, 32 * half:32 * half + 32].tobytes()
+                rows.setdefault((row >> 8, half), set()).add(data)
+    return {(pair, half) for pair in range(8) for half in (0, 1) if len(rows.get((pair, half), ())) < 2}
+
+
+def test_every_weight_macro_read():
+    for name in ("deep", "tiny"):
+        net = network(name)
+        assert set(net.loaded_rows) >= {r for c in net.configs for r in range(c.wbase, c.wbase + c.groups * c.cols)}
+    misses = weight_macro_misses(network("deep")) & weight_macro_misses(network("tiny"))
+    assert not misses
+    assert weight_macro_misses(network("small")) == {(p, h) for p in range(1, 8) for h in (0, 1)}
+
+
+def reread_macros(net):
+    """Activation macros holding a vector that is read more than once, by taps or as GRU state."""
+    macros = set()
+    for index, config in enumerate(net.configs[1:], start=1):
+        if config.taps > 1:
+            macros.add(config.a_base >> 8)
+        if config.is_gru:
+            macros.add(config.b_base >> 8)
+    return macros
+
+
+def test_every_activation_macro_reread():
+    assert reread_macros(network("deep")) | reread_macros(network("small")) | reread_macros(network("workload")) == {0, 1, 2, 3}
+    assert 3 not in reread_macros(network("small"))
+
+
+def test_deep_network_shape():
+    net = network("deep")
+    assert len(net.configs) == 11 and net.configs[10].rate & 32
+    padded = [c for c in net.configs[1:] if c.kind != KIND_GRU and c.taps == 1 and c.a_vec_words == 1]
+    assert padded and padded[0].cols < net.lanes // 4
+    # a step of w words leaves the 64-word FIFO one word short of full when w divides 65
+    assert net.configs[-1].kind == KIND_PCM and 65 % (net.configs[-1].samples // 4) == 0
+    assert any(c.kind == KIND_GRU for c in net.configs) and any(c.kind == KIND_ACT and c.taps > 1 for c in net.configs)
+
+
+def commit_misses(case):
+    """Stages for which no decoded packet uses an entry that a later commit of another stage at the same index
+    follows, so that a commit into every stage's macros would show."""
+    commits = [int(line.split()[2], 16) for line in case.lines
+               if line.startswith("1 ") and int(line.split()[1], 16) == REG_CB_COMMIT]
+    followed = set()
+    for n, value in enumerate(commits):
+        if any(later & 0xFF == value & 0xFF and later >> 8 != value >> 8 for later in commits[n + 1:]):
+            followed.add((value >> 8, value & 0xFF))
+    used = set()
+    for line in case.lines:
+        if line.startswith("3 "):
+            tdata = int(line.split()[1], 16)
+            used.update((s, (tdata >> (8 * s)) & 0xFF) for s in range(6))
+    return {s for s in range(6) if not any((s, i) in followed for i in range(256) if (s, i) in used)}
+
+
+def test_codebook_commits_interleaved():
+    for make in (make_cases.deep, make_cases.fresh, make_cases.basic, make_cases.short):
+        assert not commit_misses(make())
+    old = make_cases.Case("old", network("small"), 101)
+    old.configure()
+    old.beat(3, old.packet())
+    assert commit_misses(old)
+
+
+def test_fresh_case_every_call():
+    case = make_cases.fresh()
+    decoded = [call for call, _ in case.expected]
+    assert sorted(set(decoded)) == list(range(64)) and all(decoded.count(c) >= 2 for c in range(64))
+    opened = {int(line.split()[2], 16) for line in case.lines
+              if line.startswith("1 ") and int(line.split()[1], 16) == REG_CALL_OPEN}
+    for call in range(64):
+        for bit in range(6):
+            assert (call in opened) != (call ^ (1 << bit) in opened) or call == 7 or call ^ (1 << bit) == 7
