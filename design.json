@@ -81,7 +81,8 @@
       "+test=pcm_reset +seed=7",
       "+test=reset_min +seed=8",
       "+test=reset_sweep +seed=9",
-      "+test=deep +seed=10"
+      "+test=deep +seed=10",
+      "+test=unused_layers +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -543,10 +543,21 @@ Floorplan
 The outline is 3:2 with the long side east-west.
 With the planned cell area the 66% rule gives about 151,400 um2 of core, 477 x 318 um, which is the planned 480 x 320 um.
 The macros take 86,929 um2 and the standard cells about 13,000 um2 (80,000 cells at about 0.16 um2).
-The macro groups and the two vertical streets between them need 509 um across, so the floorplan uses a core of 509.4 x 339.7 um until RTL freeze, in which the macros and the planned cells fill 58%.
+The macro groups and the two vertical streets between them need 509 um across, which sets the core at 509.38 x 339.66 um, in which the macros and the planned cells would fill 58%.
 Reaching 66% at that width takes about 27,000 um2 of cells and taps.
-The first full synthesis gave about 100,000 cells and 31,000 um2 of cells and taps after routing (run r08), which fill 68% of this core, so the outline must grow to about 520 x 347 um at RTL freeze.
-The outline is fixed at RTL freeze from the placed cell area.
+The frozen RTL gives 27,800 um2 of cells and taps after global placement, 66.0% of that core with the macros (run r12), so the outline stays as it is and is fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fixed outline (RTL freeze)
+     - Value
+   * - Die
+     - 511.56 x 341.82 um, 174,861 um2
+   * - Core
+     - 509.38 x 339.66 um (1.08 um margin), 173,017 um2
+   * - Utilization after global placement
+     - 66.0% (cells, taps and macros, run r12)
 
 The data flow sets the arrangement.
 The weight macros feed the lanes every cycle and form two rows along the north and south edges, with the MAC array in the band between them.
@@ -668,7 +679,7 @@ M5 straps run over the macros to reach their M4 supply pins, and sparse M6 and M
 The block's supply pins are its M9 straps.
 
 IR analysis feeds each rail at discrete points where the chip's bump array lands, not along whole straps.
-The assumed bump array has each rail's bumps 50 um apart, each modelled as source points on the M9 straps under a 16 um pad.
+The assumed bump array has each rail's bumps 50 um apart, the two rails staggered by 25 um in both directions, each bump modelled as source points on the M9 straps under a 16 um pad.
 Each macro is charged its specified power (6, 4, 2 and 1 mW by size).
 
 .. list-table::
@@ -759,7 +770,7 @@ The testbench is written from the interface specification, independently of the 
    * - basic
      - A small network on three calls, one of them over four frames with its GRU state carried, PCM bit-exact against the model.
    * - fresh
-     - First frame after reset, state carried to a second frame, and ``CALL_OPEN`` followed by the same packet, which must give the first frame's PCM again. Call IDs 0 and 63.
+     - First frame after reset, state carried to a second frame, and ``CALL_OPEN`` followed by the same packet, which must give the first frame's PCM again, on a three-layer network. Then all 64 call IDs pending at once, the calls with an even count of set ID bits opened again, and every call decoded again, so that opening one call never makes another fresh.
    * - errors
      - Bad call IDs, multi-beat packets, overruns, ``CALL_OPEN`` dropping a pending packet, counter reads and clears, then decoding of the surviving packets.
    * - registers
@@ -768,8 +779,12 @@ The testbench is written from the interface specification, independently of the 
      - The basic case with long and random ``m_axis_tready`` stalls, checking every packet's length, ``tid`` and samples.
    * - workload
      - Calls decoded back to back for more than 50,000 cycles with the reference layer shapes. Prints ``FIGURE macs_per_kcycle N``, the lowest count of MACs per 1,000 core cycles over its 50,000-cycle windows, with the MAC count from the model and the cycles from what the ports show. Gives the activity for power.
+   * - deep
+     - An eleven-layer network whose weight rows straddle pair boundaries so that all 16 weight macros are read with distinct rows, with a GRU ring read twice, a wide input spread on every piecewise-linear function, and PCM stalls at every word count modulo 20, so that the PCM FIFO fills in every pointer alignment.
+   * - unused_layers
+     - The short case with every layer-table entry at or past ``LAYERS`` written as a PCM layer of one sample, which the sequencer must ignore.
    * - core_reset, ring_reset, pcm_reset
-     - Each reset alone in mid-traffic, then an access in the first cycle that the port accepts.
+     - Each reset alone in mid-traffic, then an access in the first cycle that the port accepts. The core reset also lands on a packet held back by ``m_axis_tready``, with a new frame started during the flush.
    * - reset_min
      - Every reset at its minimum length of 100 ns, alone and together, from a random start state.
    * - reset_sweep
@@ -781,7 +796,7 @@ Mutants run in CI once the testbench passes, and coverage from RTL freeze.
 Sign-off
 --------
 
-``signoff/ncd.toml`` includes the locked ``signoff/ncd.limits.toml``, and the outline joins the limits at RTL freeze.
+``signoff/ncd.toml`` includes the locked ``signoff/ncd.limits.toml``, and the fixed outline above is ready to join the limits.
 The design is signed off when one ``make signoff`` run from a clean checkout gives SIGNOFF PASS and the project's own scripts pass.
 Those scripts check what the ``signoff`` command does not: utilization and outline, pin sides, macro orientation and keep-outs, chain lengths, the SLVT share (25% of instances at most), the trunk layer report, the qualification derates, scan shift through every chain, the four-state reset check and equivalence of the last netlist.
 Until then each miss stands in ``signoff/pending`` with its figure.

@@ -529,7 +529,8 @@ module ncd_sequencer #(
 
   always_ff @(posedge clk) begin
     commit_seen_layer <= commit_layer;
-    if (stage_valid[2] && stage_init[2] && cur_kind == KIND_PCM) begin
+    // entries past layer_count are unused, whatever kind they hold
+    if (stage_valid[2] && stage_init[2] && cur_kind == KIND_PCM && 5'(select_2) < layer_count) begin
       pcm_step_samples <= 8'(cur_samples) + 8'd1;
     end
   end
