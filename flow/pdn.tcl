@@ -41,13 +41,15 @@ set macro_masters [lsort -unique $macro_masters]
 
 # the register file is narrower than the M7 pitch, so only one rail's M7 strap crossed it and the other
 # rail reached it through the cell rails alone (5.9% drop in the r08 and r09 sign-off); it gets M7 straps
-# of both rails of its own, down to its M5 straps and up to the M8 mesh
+# of both rails of its own, down to its M5 straps and up to the M8 mesh; M6 straps every 3 um keep the
+# thin M5 straps short, which otherwise left 3.9% at its pins with bump feed points (r12)
 set regfile_masters [lsearch -all -inline $macro_masters fakeregfile*]
 set macro_masters [lsearch -all -inline -not $macro_masters fakeregfile*]
 if { [llength $regfile_masters] > 0 } {
   define_pdn_grid -macro -cells $regfile_masters -name regfile -voltage_domains CORE \
     -halo {2 2 2 2} -grid_over_boundary
   add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.6
+  add_pdn_stripe -grid regfile -layer M6 -width 0.544 -spacing 0.956 -pitch 3.0 -offset 0.5
   add_pdn_stripe -grid regfile -layer M7 -width 0.544 -spacing 1.456 -pitch 4.0 -offset 0.5
   add_pdn_connect -grid regfile -layers {M4 M5}
   add_pdn_connect -grid regfile -layers {M5 M6}

@@ -45,24 +45,34 @@ foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin net_name
   set iterm [[$block findInst $inst_name] findITerm $pin]
   lassign [$iterm getAvgXY] ok pin_x pin_y
-  set best ""
-  set best_distance 1e30
+  set candidates {}
   foreach leaf $leaves {
     lassign $leaf source inst output
     if {$source ne $net_name} {
       continue
     }
     lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $inst
-    }
+    lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $inst]
   }
-  if {$best eq ""} {
+  if {[llength $candidates] == 0} {
     error "post_cts: no leaf of $net_name for $inst_name/$pin"
   }
+  # one macro buffer a feed net where a leaf within 20 um more allows it, so no trunk driver takes several
+  set candidates [lsort -real -index 0 $candidates]
+  lassign [lindex $candidates 0] best_distance best
+  foreach candidate $candidates {
+    lassign $candidate distance inst
+    if {$distance > $best_distance + 20000} {
+      break
+    }
+    if {![info exists fed([[[$inst findITerm A] getNet] getName])]} {
+      set best $inst
+      set best_distance $distance
+      break
+    }
+  }
   set feed [[$best findITerm A] getNet]
+  set fed([$feed getName]) 1
   set buffer [odb::dbInst_create $block $macro_clock_master clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
@@ -73,6 +83,25 @@ foreach entry $::macro_clock_pins {
   $buffer setPlacementStatus PLACED
   puts "post_cts: $inst_name/$pin on clkbuf_macro_$index, fed by [$feed getName] of [$best getName] [format %.1f [expr {$best_distance / 1000.0}]] um away"
   incr index
+}
+
+# the drivers of those feed nets take one size up for the extra buffer and its wire
+set sizes {BUFx4f BUFx6f BUFx12f BUFx16f BUFx24}
+foreach feed_name [array names fed] {
+  set feed [$block findNet $feed_name]
+  foreach iterm [$feed getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {![regexp {^(BUFx\d+f?)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size flavour]} {
+      continue
+    }
+    set index [lsearch $sizes $size]
+    if {$index >= 0 && $index < [llength $sizes] - 1} {
+      $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_SL]
+    }
+  }
 }
 global_connect
 detailed_placement
