@@ -7,7 +7,10 @@ set_thread_count $::env(NUM_CORES)
 remove_fillers
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 source $::env(PROJECT_DIR)/flow/slvt_swap.tcl
-repair_routed_timing -rounds 3 -hold_margin 5 \
+# transitions aim 20% under their limit, since the sign-off extraction read a few long nets up to
+# 180 ps where the flow's read them under 70 ps (r12)
+repair_routed_timing -rounds 3 -setup_margin 5 -hold_margin 5 \
+  -design_args {-slew_margin 20 -cap_margin 10} \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 filler_placement $::env(FILL_CELLS)
 global_connect
