@@ -63,7 +63,7 @@ Power
 The block's supply pins are its VDD and VSS straps on M9.
 M8 and M9 carry power only, and signals use M1 to M7.
 
-The IR analysis of the block assumes the chip's bump array, with each rail's bumps 50 um apart.
+The IR analysis of the block assumes the chip's bump array, with each rail's bumps 50 um apart and the two rails staggered by 25 um in both directions.
 Each bump is modelled as source points on the M9 straps under a 16 um pad.
 The block's limit is 3% static drop per rail at this level, measured from those source points.
 The drop in the package, the bumps and the chip's own metal above the block adds to it and belongs to the chip's budget.
