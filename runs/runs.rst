@@ -2,6 +2,7 @@ Layout runs
 ===========
 
 Every run is at full size (64 lanes, 41 macros) on the 509.4 x 339.7 um core, with the real clock.
+r12 and r13 ran on 5 and 8 threads; every other run on 8.
 Slack is the flow's own timing at the slow corner (``make timing STAGE=...``), in ps, with placement parasitics before routing and global-route parasitics after.
 Area is the design area that the flow reports (cells, taps and macros), with its utilization of the core.
 A record of each run that decided something is beside this table.
@@ -99,3 +100,39 @@ A record of each run that decided something is beside this table.
      - 1,665
      - 0
      - 66.9% after placement, 69.1% after routing
+   * - r10
+     - 8f617fa
+     - final (fill, GDS)
+     - -4.0
+     - -5
+     - 4.8
+     - 844
+     - 0
+     - 66.3% after placement, 69.2% after routing
+   * - r11
+     - 8f617fa with the clock buffers and orientation of b0922da, without its channel rows
+     - routed-timing ECO
+     - -152
+     - -3,662
+     - 7.0
+     - 677
+     - not read
+     - not read
+   * - r12
+     - b0922da
+     - final (fill, GDS)
+     - +8.7
+     - 0
+     - 6.8
+     - 110
+     - 0
+     - 66.0% after placement, 67.6% after routing
+   * - r13
+     - a182976
+     - final (fill, GDS)
+     - +23.5
+     - 0
+     - 6.6
+     - 215
+     - 0
+     - 65.9% after placement, 67.8% after routing
