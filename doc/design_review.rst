@@ -100,6 +100,23 @@ The testbench runs are those of the specification, section Verification.
      - A clock port in the middle of the south edge lands on the south weight row, which is flush with the edge and has no central channel, so the port is 84 um from the first possible buffer. Its BUFx4 port driver alone reaches the 45 ps clock slew limit on that wire.
      - Clock ports are placed where rows reach the core edge (``core_clk`` in the lower codebook street on the west edge, ``ring_clk`` above the west street on the north edge, ``pcm_clk`` in the lower street of the state group on the east edge), with the first trunk buffer beside each port.
      - Floorplan check of pin sides, and the electrical check at SS after the clock tree (floorplan check passes on run r09; the first buffer stands 2.4 um from ``core_clk``, 3.2 um from ``ring_clk`` and 16.8 um from ``pcm_clk`` in run r08; for the electrical check see the sign-off record)
+   * - V1
+     - High
+     - The sequencer took the PCM sample count of every PCM-kind entry of the layer table, active or not, so a stale entry past ``LAYERS`` loosened the PCM credit and overflowed the PCM FIFO (found by the testbench).
+     - Only active layers set the PCM step size (commit e3980c1).
+     - unused_layers (passes in the sign-off bench check)
+   * - V2
+     - Medium
+     - ``m_axis_tlast`` was unknown after reset until the first word, because its register had no reset (found by the four-state reset check).
+     - It clears with ``pcm_rst_n`` (commit c8bfc64).
+     - ``make reset-x`` (passes)
+   * - V3
+     - High
+     - The macros sat on a clock tree of their own, clocked up to 111 ps after their registers, and the codebook reads missed setup; the macro clock pin's 25 fF then broke the 45 ps clock slew on a shared leaf.
+     - Macro clock pins join the register tree after it is built, each through a buffer of its own beside the pin, fed from the net ahead of the nearest ungated leaf buffer.
+     - Layout runs r10 to r15 and the sign-off slack and clocks checks (see the run records)
+
+V1 to V3 were found by tests and layout runs after the specification reviews.
 
 IR drop could not be recomputed from the specification in the first review, because the kit gives M8 and M9 no resistance and no bump pitch was given.
-The specification now states the assumed bump array, and the first IR run covers it (not run yet).
+The specification now states the assumed bump array, and the IR check of the sign-off runs feeds each rail there (see the sign-off record of r15).

@@ -545,6 +545,7 @@ With the planned cell area the 66% rule gives about 151,400 um2 of core, 477 x 3
 The macros take 86,929 um2 and the standard cells about 13,000 um2 (80,000 cells at about 0.16 um2).
 The macro groups and the two vertical streets between them need 509 um across, which sets the core at 509.38 x 339.66 um, in which the macros and the planned cells would fill 58%.
 Reaching 66% at that width takes about 27,000 um2 of cells and taps.
+The RTL is frozen at commit e3980c1, and a later change needs a reason from a report, a review or a failing test.
 The frozen RTL gives 27,800 um2 of cells and taps after global placement, 66.0% of that core with the macros (run r12), so the outline stays as it is and is fixed.
 
 .. list-table::

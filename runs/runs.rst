@@ -2,7 +2,7 @@ Layout runs
 ===========
 
 Every run is at full size (64 lanes, 41 macros) on the 509.4 x 339.7 um core, with the real clock.
-r12 and r13 ran on 5 and 8 threads; every other run on 8.
+r12 ran on 5 threads, every other run on 8. A run stopped before routing (r14, the RTL of e3980c1 with r13's flow) is not listed.
 Slack is the flow's own timing at the slow corner (``make timing STAGE=...``), in ps, with placement parasitics before routing and global-route parasitics after.
 Area is the design area that the flow reports (cells, taps and macros), with its utilization of the core.
 A record of each run that decided something is beside this table.
@@ -136,3 +136,12 @@ A record of each run that decided something is beside this table.
      - 215
      - 0
      - 65.9% after placement, 67.8% after routing
+   * - r15
+     - 1515f47 (RTL of e3980c1)
+     - final (routed ECO, fill, GDS)
+     - +12.8
+     - 0
+     - 6.9
+     - 403
+     - 0
+     - 65.9% after placement, 68.4% after routing
