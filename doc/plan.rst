@@ -682,6 +682,7 @@ The block's supply pins are its M9 straps.
 IR analysis feeds each rail at discrete points where the chip's bump array lands, not along whole straps.
 The assumed bump array has each rail's bumps 50 um apart, the two rails staggered by 25 um in both directions, each bump modelled as source points on the M9 straps under a 16 um pad.
 Each macro is charged its specified power (6, 4, 2 and 1 mW by size).
+The register file draws 1 mW on 234 um2, the densest load of the die, so it stands in its street with its centre about 20 um from the nearest bump of each rail rather than at the core's east edge, where it was 36 um from the nearest VDD bump and read 3.59% of static drop (run r15).
 
 .. list-table::
    :header-rows: 1

@@ -157,8 +157,12 @@ for {set index 0} {$index < 4} {incr index} {
   put [lindex $activations $index] $x $y [expr {$column ? "R0" : "MY"}]
 }
 
-# pcm fifo at the east edge, in the lower street of the state group, pins facing west
-put [lindex $regfiles 0] [expr {$core_width - $regfile_w}] [expr {$ram_wide_h + ($tier_street - $regfile_h) / 2.0}] R0
+# pcm fifo at the east end, in the lower street of the state group, pins facing west.
+# The 1 mW register file is the densest load of the die, so its centre stands about 20 um from the
+# nearest bump of each rail (VDD at x = 475 um of the die, VSS at 500): at the core's east edge it was
+# 36 um from the nearest VDD bump, and drew 3.59% of static drop there against 1.37% on VSS (r15)
+set regfile_x [expr {483.0 - $core_x - $regfile_w / 2.0}]
+put [lindex $regfiles 0] $regfile_x [expr {$ram_wide_h + ($tier_street - $regfile_h) / 2.0}] R0
 
 # pair registers at the band edge below their channel
 # the 2:1 between facing macros is registered within reach of the macro pins, so each channel's pair

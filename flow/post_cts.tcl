@@ -111,6 +111,73 @@ report_check_types -max_slew -max_capacitance -violators -digits 3
 set ::clock_tree_built 1
 read_sdc $::env(NCD_SDC)
 estimate_parasitics -placement
+
+# clock buffers whose net reaches a load over 36 ps (80% of the 45 ps clock limit) on the placement
+# estimate take the next size up: the tree builder left a BUFx4f on an 80 um M6 net to one leaf, which
+# the sign-off extraction read at 73.6 ps after routing (r15)
+proc clock_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+set clock_sizes {BUFx4f BUFx6f BUFx12f BUFx16f BUFx24}
+for {set round 1} {$round <= 3} {incr round} {
+  set resized 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUFx\d+f?)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size flavour]} {
+      continue
+    }
+    set index [lsearch $clock_sizes $size]
+    if {$index < 0 || $index >= [llength $clock_sizes] - 1} {
+      continue
+    }
+    if {[clock_load_slew $net] > 36.0} {
+      $driver swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$index + 1}]]_ASAP7_75t_SL]
+      incr resized
+    }
+  }
+  puts "post_cts: clock slew round $round, $resized clock buffers one size up"
+  if {$resized == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# test_mode is static in use, and the constraints hold it at 0 by case analysis, so the flow's timer
+# gives the nets behind it no transition and its repairs never size them; the sign-off timer prices
+# them all the same (an INVx1 on 12.7 fF at 164 ps in r15). The case is lifted for one repair of
+# slew and capacitance alone, with the margins of the routed ECO, and set again before timing repair.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -violators -digits 3
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+
+detailed_placement
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
