@@ -100,15 +100,17 @@ for net in nets:
             failures.append(f"{net['name']}: {net['access']:.2f} um below M6 and none on M6 or M7")
         continue
     on_layers = sum(length for layer, length in net["wire"].items() if layer in ALLOWED)
-    trunks.append((net["name"], total, on_layers, net["wire"]))
+    off_layers = sum(length for layer, length in net["wire"].items() if layer not in ALLOWED)
+    trunks.append((net["name"], total, on_layers, off_layers, net["wire"]))
 
 lines = ["net  wire_um  on_M6_M7_pct  by_layer"]
-for name, total, on_layers, wire in sorted(trunks):
+for name, total, on_layers, off_layers, wire in sorted(trunks):
     share = 100.0 * on_layers / total
     layers = " ".join(f"{layer}:{length:.1f}" for layer, length in sorted(wire.items()))
     lines.append(f"{name}  {total:.1f}  {share:.2f}  {layers}")
-    if share < 100.0:
-        failures.append(f"{name}: {share:.2f}% of {total:.1f} um on M6 and M7")
+    # judged on the wire off M6 and M7, since the share's division can round 100% down
+    if off_layers > 0:
+        failures.append(f"{name}: {share:.2f}% of {total:.1f} um on M6 and M7, {off_layers:.3f} um below")
 total_wire = sum(item[1] for item in trunks)
 total_on = sum(item[2] for item in trunks)
 summary = f"{len(trunks)} trunk nets, {leaves} leaf nets; trunk wire {total_wire:.1f} um, {100.0 * total_on / total_wire if total_wire else 0:.2f}% on M6 and M7"
