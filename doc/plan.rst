@@ -506,6 +506,7 @@ What each reset alone does, and each reset's minimum length, are given in the in
 The sign-off modes are ``func`` and ``shift``.
 In ``shift`` every clock port runs at 100 MHz, ``scan_en`` and ``test_mode`` are 1, and each chain stays inside one clock domain, so no lockup latches are needed.
 While ``test_mode`` is 1, every synchronized reset and every flush request or acknowledge is replaced by the primary reset pin of its domain, so that shifting never resets a flop.
+The layout flow times the functional setting with ``test_mode`` held at 0, which leaves the nets behind it without a transition in its timer; the transition limits hold on them all the same, so after the tree is built the case is lifted for one repair of transition and capacitance (in run r15 an INVx1 behind ``test_mode`` drove 12.7 fF at 164 ps).
 
 Port budgets
 ^^^^^^^^^^^^
@@ -627,6 +628,7 @@ Post-processing is east of the lanes, and the frame intake and the gather logic 
 The ring node sits at the north-west corner of the band, beside the west street.
 
 Every macro keeps a 2 um halo, and the rows between halos are kept down to pieces of 4 um.
+Above and below a macro the rows stop 2.3 um away, one row past the power grid's own 2 um macro halo, because the rail of a row that ended at the halo's edge had no strap via along the macro's width (a clock root buffer on such a rail read 3.57% of static drop, run r17).
 The vertical streets keep 16 um of rows between the halos, so rows reach the north and south edges there.
 The channels between facing macros keep 6 um of rows between the halos, so the first gates and buffers of the read data and the macro clock buffers stand beside the pins (the macro obstructions reach M4 only, so M5 to M7 also run over the macros).
 Without those rows, read data had to cross a macro to reach a row, and the codebook read missed by up to 189 ps after the tree (run r11); with them it closes (run r12).
@@ -721,6 +723,8 @@ Trunk buffers are placed by script at the branch points, in sites reserved at th
 Every macro clock pin gets a buffer of its own within about 25 um, because its 25 fF on a shared leaf pushed the slew at the pin to 211 ps (run r10).
 
 Every clock net above the final buffer-to-flop level is routed on M6 and M7 only.
+A tree buffer or clock gate whose input stands within 1.5 um of its driver moves 2 um away before legalization, since the router joined such pins below M6 (84 trunk nets in run r18, one in run r23).
+The clock buffers whose loads read over 36 ps on the placement estimate take the next size up after the tree is built.
 Macro clock pins hang on the register tree rather than a separate macro tree, to keep the hold repair at the macro inputs small.
 They are taken off their net before the tree is built, since the tree builder would otherwise give them a tree of their own.
 Afterwards each gets a buffer beside its pin, driven from the net that feeds the nearest ungated leaf buffer of its own clock, so the macro is clocked one buffer below the same branch as its registers.

@@ -2,7 +2,7 @@ Layout runs
 ===========
 
 Every run is at full size (64 lanes, 41 macros) on the 509.4 x 339.7 um core, with the real clock.
-r12 ran on 5 threads, every other run on 8. A run stopped before routing (r14, the RTL of e3980c1 with r13's flow) is not listed.
+r12 ran on 5 threads, r19 to r21 on 4, every other run on 8. A run stopped before routing (r14, the RTL of e3980c1 with r13's flow) is not listed, nor r16, a routed ECO on r15's database with the case analysis on ``test_mode`` lifted, which was not kept (``r15-signoff.rst``).
 Slack is the flow's own timing at the slow corner (``make timing STAGE=...``), in ps, with placement parasitics before routing and global-route parasitics after.
 Area is the design area that the flow reports (cells, taps and macros), with its utilization of the core.
 A record of each run that decided something is beside this table.
@@ -145,3 +145,39 @@ A record of each run that decided something is beside this table.
      - 403
      - 0
      - 65.9% after placement, 68.4% after routing
+   * - r17
+     - 0b9177f (RTL of e3980c1)
+     - final (routed ECO, fill, GDS)
+     - -6.7
+     - -7
+     - 6.7
+     - 32
+     - 0
+     - 65.9% after placement, 68% after routing
+   * - r18
+     - 156eb4c (RTL of e3980c1)
+     - final (routed ECO, fill, GDS)
+     - +5.4
+     - 0
+     - 6.6
+     - 22
+     - 0
+     - 65.9% after placement, 68% after routing
+   * - r19 to r22
+     - trials of the clock trunk moves (``r19-r23-clock-trunks.rst``)
+     - final (routed ECO, fill, GDS)
+     - see the record
+     - see the record
+     - see the record
+     - 15 to 33
+     - 0
+     - see the record
+   * - r23
+     - 5a836df (RTL of e3980c1)
+     - final (routed ECO, fill, GDS)
+     - +1.5
+     - 0
+     - 6.5
+     - 16
+     - 0
+     - 65.9% after placement, 68% after routing
