@@ -64,7 +64,7 @@ set_timing_derate -early -cell_delay 0.9215
 set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -net_delay 0.95
 foreach macro {fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
-  set cells [get_lib_cells -quiet */$macro]
+  set cells [get_lib_cells */$macro]
   if {[llength $cells]} {
     set_timing_derate -late -cell_delay 1.224 $cells
     set_timing_derate -early -cell_delay 0.829 $cells
@@ -138,9 +138,9 @@ if {$mode eq "shift"} {
 # weight rows and codebook entries are staged by ring writes, at most one a ring cycle, and committed by a
 # later write, so the staged data is stable for at least two core cycles before a macro write; an assertion
 # in the register file holds this
-set_multicycle_path -setup 2 -from [get_cells -quiet {u_registers.gen_weight_stage* u_registers.gen_cb_stage*}] -to [get_pins -quiet {u_weight_read.gen_macro*/wd_in* u_codebook.gen_macro*/wd_in*}]
+set_multicycle_path -setup 2 -from [get_cells {u_registers.gen_weight_stage* u_registers.gen_cb_stage*}] -to [get_pins {u_weight_read.gen_macro*/wd_in* u_codebook.gen_macro*/wd_in*}]
 # memory loads: hold stays at the launch edge
-set_multicycle_path -hold 1 -from [get_cells -quiet {u_registers.gen_weight_stage* u_registers.gen_cb_stage*}] -to [get_pins -quiet {u_weight_read.gen_macro*/wd_in* u_codebook.gen_macro*/wd_in*}]
+set_multicycle_path -hold 1 -from [get_cells {u_registers.gen_weight_stage* u_registers.gen_cb_stage*}] -to [get_pins {u_weight_read.gen_macro*/wd_in* u_codebook.gen_macro*/wd_in*}]
 
 # clock domain crossings
 # every crossing goes through a two-flop synchronizer or a Gray-coded FIFO pointer, so the bound is one
