@@ -24,7 +24,9 @@ $(LAYOUT_RESULTS)/1_2_yosys.v: $(BUILD_DIR)/synth/synth.v FORCE
 	cmp -s $< $@ || (cp $< $@ && rm -f $(LAYOUT_RESULTS)/1_synth.*)
 	cmp -s constraints/ncd.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc || (cp constraints/ncd.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc && rm -f $(LAYOUT_RESULTS)/1_synth.*)
 
+# a layout stage reruns when its inputs change in content (netlist, constraints, settings, its scripts)
 floorplan place cts route: $(LAYOUT_RESULTS)/1_2_yosys.v
+	python3 scripts/stage_stamp.py $(LAYOUT_RESULTS)
 	$(LAYOUT_MAKE) $(LAYOUT_SKIP_SYNTH) $@
 
 # the routed-timing ECO runs once on each routed database, then fill and GDS
