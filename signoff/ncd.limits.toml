@@ -91,3 +91,8 @@ top_supply_layer = "M9"         # M8 and M9 carry power
 [[goal]]
 figure = "bench_macs_per_kcycle"
 min = 48000
+
+# outline fixed at RTL freeze: die 511.56 x 341.82 um
+[[goal]]
+figure = "die_area_um2"
+max = 174862
