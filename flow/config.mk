@@ -58,6 +58,7 @@ export SETUP_SLACK_MARGIN = 0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_grt.tcl
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export SKIP_ANTENNA_REPAIR = 0
 

@@ -1,4 +1,4 @@
-# macro placement, channel blockages and band-edge soft blockages
+# macro placement and register boxes
 # all coordinates in um from the core's lower left corner
 
 set block [ord::get_db_block]

@@ -103,60 +103,9 @@ foreach feed_name [array names fed] {
     }
   }
 }
-# every trunk net, from a clock gate or a tree buffer to the next tree buffer, runs on M6 and M7; where the
-# tree builder put the next buffer's input pin within 1.5 um of the driving pin, the global router saw the
-# net inside one routing cell and the detailed router joined the pins on M2 and M3 (84 of 980 trunk nets
-# in r18, 44 once only the clock gates' first buffers had moved, 8 once every tree buffer had), so such a
-# buffer or clock gate moves 2 um along its row, away from its driver, before legalization
-set dbu [$block getDbUnitsPerMicron]
-proc move_close_clock_loads {block dbu} {
-  set moved 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      continue
-    }
-    set driver_inst [$driver getInst]
-    if {![string match ICG* [[$driver_inst getMaster] getName]] && ![string match clkbuf_* [$driver_inst getName]]} {
-      continue
-    }
-    lassign [$driver getAvgXY] ok driver_x driver_y
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      if {![string match clkbuf_* [$load getName]] && ![string match ICG* [[$load getMaster] getName]]} {
-        continue
-      }
-      lassign [$iterm getAvgXY] ok load_x load_y
-      if {abs($load_x - $driver_x) + abs($load_y - $driver_y) < 1.5 * $dbu} {
-        lassign [$load getLocation] x y
-        set step [expr {$load_x >= $driver_x ? 2 * $dbu : -2 * $dbu}]
-        $load setLocation [expr {$x + $step}] $y
-        incr moved
-      }
-    }
-  }
-  return $moved
-}
-# clock gates fed from a tree buffer count too, and a move can bring a cell near its own load, so the
-# pass repeats until nothing moves
-for {set round 1} {$round <= 4} {incr round} {
-  set moved [move_close_clock_loads $block $dbu]
-  puts "post_cts: round $round, $moved tree buffers and clock gates moved 2 um from their driver"
-  if {$moved == 0} {
-    break
-  }
-}
+source $::env(PROJECT_DIR)/flow/clock_spacing.tcl
+clock_spacing_moves 4
+source $::env(PROJECT_DIR)/flow/scan_reorder.tcl
 
 global_connect
 detailed_placement
@@ -235,4 +184,8 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# the repairs' legalization can push tree cells back beside their drivers (r23 kept one such pair), so the
+# check runs again after it until no cell moves
+clock_spacing_legalized 10
 check_placement -verbose

@@ -228,3 +228,6 @@ puts $report "{\n  \"limit\": $chain_limit,\n  \"unscanned\": [scan_json_list [l
   if { [regexp {^DFF} [[$inst getMaster] getName]] } { $inst getName } else { continue }
 }]],\n  \"chains\": \[\n[join $json ",\n"]\n  \]\n}"
 close $report
+
+# the reorder after the clock tree starts from this order each time its stage runs
+file copy -force [file join $::env(RESULTS_DIR) scan_chains.json] [file join $::env(RESULTS_DIR) scan_chains_stitch.json]
