@@ -3,9 +3,11 @@ BUILD_DIR := $(CURDIR)/build
 
 include tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 RTL_FILES := $(shell python3 scripts/design_files.py)
 
-.PHONY: eco eco-once own-checks signoff timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
+.PHONY: census eco eco-once own-checks signoff signoff-command timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
 
 all: final
 
@@ -89,13 +91,22 @@ own-checks: reset-x
 	python3 scripts/vt_share.py $(FINAL_NETLIST)
 	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(LAYOUT_RESULTS)/scan_chains.json --work $(BUILD_DIR)/scan_shift --threads 4
 
-# the whole sign-off: every stage to GDS, the command, then the project's own scripts
+# the whole sign-off: every stage to GDS, equivalence, then the command and the project's own scripts side by
+# side; the command records its figures in runs/signoff.csv, and applies the release bars where
+# signoff/pending lists nothing
+SIGNOFF_JOBS ?= 10
+SIGNOFF_OUT = $(BUILD_DIR)/signoff/full
+SIGNOFF_BARS = $(if $(strip $(shell grep -v '^\s*\(#\|$$\)' signoff/pending)),,--release)
 signoff:
 	$(MAKE) final
 	mkdir -p $(BUILD_DIR)/equiv
 	$(MAKE) equiv NETLIST=$(FINAL_NETLIST)
-	signoff run signoff/ncd.toml -j 4
-	$(MAKE) own-checks
+	$(MAKE) -j2 signoff-command own-checks
+
+signoff-command:
+	signoff run signoff/ncd.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_BARS) \
+		-D layout=$(LAYOUT_RESULTS) -D synth=$(BUILD_DIR)/synth --out $(SIGNOFF_OUT) > $(BUILD_DIR)/signoff.log 2>&1; \
+		status=$$?; tail -60 $(BUILD_DIR)/signoff.log; exit $$status
 
 # routed-timing ECO; eco-once skips a database that the ECO wrote itself
 eco:
@@ -108,3 +119,14 @@ eco-once:
 	else \
 		$(MAKE) eco; \
 	fi
+
+# placed cells by stage, kind and place, and synthesized cells by unit
+CENSUS_STAGES = 2_1_floorplan 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt 5_route_pre_eco 6_final
+census:
+	mkdir -p $(BUILD_DIR)/census
+	for stage in $(CENSUS_STAGES); do \
+		RESULTS_DIR=$(LAYOUT_RESULTS) STAGE_ODB=$$stage.odb CENSUS_FILE=$(BUILD_DIR)/census/$$stage.txt \
+			$(LAYOUT_SCRIPT) flow/cell_census.tcl > $(BUILD_DIR)/census/$$stage.log 2>&1 || exit 1; \
+	done
+	python3 scripts/cell_census.py $(foreach stage,$(CENSUS_STAGES),$(BUILD_DIR)/census/$(stage).txt) | tee $(BUILD_DIR)/census/census.txt
+	python3 scripts/synth_units.py $(BUILD_DIR)/synth/synth.v | tee $(BUILD_DIR)/census/units.txt

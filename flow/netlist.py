@@ -16,7 +16,7 @@ class Netlist:
         text = open(path).read()
         text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
         text = re.sub(r"//[^\n]*", "", text)
-        modules = re.findall(r"\bmodule\s+(\S+)(.*?)\bendmodule", text, flags=re.S)
+        modules = re.findall(r"\bmodule\s+([^\s(]+)(.*?)\bendmodule", text, flags=re.S)
         if not modules:
             raise ValueError(f"{path}: no module")
         body = None
