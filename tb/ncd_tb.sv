@@ -12,6 +12,7 @@ module ncd_tb;
   localparam int RESET_NS = 100;
   localparam int WINDOW_CYCLES = 50000;
   localparam int WORKLOAD_CYCLES = 58000;
+  localparam int DRAIN_CYCLES = 16;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CONTROL = 16'h0001;
@@ -1679,6 +1680,44 @@ module ncd_tb;
     finish_case();
     if (pcm_resets_done != 2)
       fail($sformatf("%0d PCM resets applied in mid-packet, expected 2", pcm_resets_done));
+    pcm_reset_test_mode();
+  endtask
+
+  // test_mode makes pcm_rst_n the read side's flush request, and a flush that meets a packet zero-fills the rest
+  // of it, so the output word is zero after the reset
+  // the sink holds the packet until the FIFO is full, because in test mode the write side takes the read side's
+  // reset pointer for free room and would overrun the FIFO
+  task automatic pcm_reset_test_mode();
+    int word = random_range(5, 100);
+    note($sformatf("PCM reset with test_mode at 1, at word %0d of a packet held by the sink", word));
+    ready_mode = 0;
+    send_repeat(0, 1'b0);
+    wait (sink_count == word);
+    ready_hold = 1'b1;
+    test_mode = 1'b1;
+    repeat (2000) @(posedge core_clk);
+    if (m_axis_tvalid !== 1'b1)
+      fail("no word offered on m_axis while the sink held the packet");
+    @(posedge pcm_clk);
+    ready_hold = 1'b0;
+    @(negedge pcm_clk);
+    mark_outstanding(OPTIONAL);
+    pcm_rst_n = 1'b0;
+    repeat (3) @(negedge pcm_clk);
+    if (m_axis_tvalid !== 1'b0 || m_axis_tdata !== 64'd0)
+      fail($sformatf("m_axis_tvalid %b and m_axis_tdata %h after a PCM reset in test mode, expected 0 and 0",
+                     m_axis_tvalid, m_axis_tdata));
+    test_mode = 1'b0;
+    #(RESET_NS);
+    @(negedge pcm_clk);
+    pcm_rst_n = 1'b1;
+
+    note("functional mode again after the PCM reset in test mode");
+    wait_quiet();
+    purge_optional();
+    send_repeat(1, 1'b0);
+    wait_all_expected(1000000);
+    quiet_tail();
   endtask
 
   // minimum-length resets from a random state: 0 core, 1 ring, 2 PCM, 3 all
@@ -1992,6 +2031,38 @@ module ncd_tb;
     finish_case();
   endtask
 
+  // a frame decoded alone, against the dispatch cycles of the specification's section Reference network (groups
+  // times the larger of the column count and LANES/4, times the rate)
+  // the allowance is twice the 30-cycle bubble of section Decoding schedule for every step, and 2000 cycles for the
+  // take, gather, state load and store and the 160 words at the PCM port
+  task automatic frame_time_check();
+    longint dispatch = 0;
+    longint steps = 0;
+    longint limit;
+    longint start;
+    int layers = int'(shadow[ADDR_LAYERS][4:0]);
+    for (int l = 0; l < layers; l++) begin
+      logic [15:0] kind_word = shadow[ADDR_LAYER + 16 * l];
+      int groups = int'(kind_word[15:12]) + 1;
+      int taps = (l == 0) ? 1 : int'(kind_word[6:4]) + 1;
+      int a_words = (l == 0) ? 4 : int'(shadow[ADDR_LAYER + 16 * l + 2][15:12]) + 1;
+      int b_words = (kind_word[1:0] == 2'd1) ? int'(shadow[ADDR_LAYER + 16 * l + 4][15:12]) + 1 : 0;
+      int cols = 8 * (taps * a_words + b_words);
+      int rate = int'(shadow[ADDR_LAYER + 16 * l + 1][9:0]);
+      dispatch += longint'(groups) * ((cols > DRAIN_CYCLES) ? cols : DRAIN_CYCLES) * rate;
+      steps += rate;
+    end
+    limit = dispatch + 60 * steps + 2000;
+    ready_mode = 0;
+    send_repeat(0, 1'b0);
+    start = core_cycle;
+    wait_all_expected(1000000);
+    $display("one frame takes %0d core cycles from its packet to its last PCM word, %0d dispatch cycles in %0d steps, limit %0d",
+             core_cycle - start, dispatch, steps, limit);
+    if (core_cycle - start > limit)
+      fail($sformatf("a frame took %0d core cycles, over the limit of %0d", core_cycle - start, limit));
+  endtask
+
   // main
 
   initial begin
@@ -2040,6 +2111,8 @@ module ncd_tb;
         ready_mode = (test_name == "deep") ? 3 : 1;
         timeout_scale = 20;
         run_case(test_name == "deep" ? "deep" : "basic");
+        if (test_name == "deep")
+          frame_time_check();
       end else begin
         run_case(test_name);
       end
