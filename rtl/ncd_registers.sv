@@ -555,8 +555,18 @@ module ncd_registers (
   assign wrow_write_data = weight_stage;
 
   // staged rows and entries are stable for two cycles before a commit, which their multicycle path relies on
-  assert property (@(posedge clk) disable iff (!rst_n) wrow_write_valid |-> $stable(weight_stage));
-  assert property (@(posedge clk) disable iff (!rst_n) cb_write_valid |-> $stable(cb_stage));
+  // the checks wait for the first reset, because the state before it is arbitrary
+  // only the checks read this flag, so synthesis removes it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) wrow_write_valid |-> $stable(weight_stage));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) cb_write_valid |-> $stable(cb_stage));
   assign cb_write_data = cb_stage;
 
   // read path, one-hot layer and field selects from the capture stage
