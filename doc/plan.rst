@@ -5,7 +5,7 @@ Hedonist-NCD is the neural speech-codec decoder of the voice-gateway chip.
 Every call sends one packet per 40 ms frame with six 8-bit residual vector-quantization indices, and the block turns each packet into 640 samples of 16-bit PCM at 16 kHz.
 One instance serves up to 64 calls.
 The block is one flat level named ``ncd`` with top module ``ncd``.
-It is implemented on ASAP7 at 1.45 GHz at the slow corner (SS, 0.63 V, 100 C) with the 15-year aging derates, 41 SRAM macros and about 80,000 placed standard cells.
+It is implemented on ASAP7 at 1.45 GHz at the slow corner (SS, 0.63 V, 100 C) with the 15-year aging derates, 41 SRAM macros and, in the plan, about 80,000 placed standard cells (the final layout holds 210,133, counted under Units).
 
 What is seen at the ports and registers is specified in the interface specification.
 This document gives the units, the schedule, the timing, the memories, the floorplan and the clock and power structure, with the budgets that size them.
@@ -58,37 +58,95 @@ Units
 The throughput target needs at least 48 MACs a cycle, which the reference network reaches at 64 lanes only (see Throughput).
 If the first synthesis is far from the planned size at 64 lanes, the size plan is corrected here and the lane count stays.
 
-The cell budget below is the plan before the first synthesis, and the first synthesis replaces it with counts.
+The planned budget was 67,000 synthesized cells and 80,000 placed, with 13,000 for the clock tree and all repair.
+The measured counts below replace it; they come from ``make census`` on run r27, the flow of commit 1768645 on the frozen RTL of commit e3980c1.
+Unnamed synthesized cells are counted with the unit of the registers that they feed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Unit
-     - Synthesized cells, planned
+     - Synthesized cells
+     - Of which registers
    * - MAC array, 64 lanes
-     - 30,000
-   * - Weight read path
-     - 7,000
-   * - Codebook gather
-     - 5,000
-   * - Sequencer and core registers
-     - 8,000
-   * - Frame intake with the pending table
-     - 6,000
+     - 38,885
+     - 10,503
    * - Post-processing
-     - 8,000
-   * - Ring node, PCM FIFO and synchronizers
-     - 3,000
+     - 18,370
+     - 3,890
+   * - Sequencer
+     - 10,271
+     - 1,935
+   * - Weight read path
+     - 8,740
+     - 3,472
+   * - Core registers
+     - 7,109
+     - 3,590
+   * - Codebook gather
+     - 6,226
+     - 1,090
+   * - Ring node
+     - 6,064
+     - 1,576
+   * - Frame intake with the pending table
+     - 5,886
+     - 3,375
+   * - State memory
+     - 1,969
+     - 387
+   * - Activation memory
+     - 1,338
+     - 469
+   * - PCM FIFO and reset synchronizers
+     - 893
+     - 225
    * - Total synthesized
-     - 67,000
-   * - Clock tree, timing repair and hold repair
-     - 13,000
-   * - Total placed
-     - 80,000
+     - 105,751
+     - 30,512
 
-Hold buffers are planned at under 4,000.
-The 8,300 macro input pins are the main hold risk, and they are kept small by clocking the macros from the register tree (see Clock tree).
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cells added by the layout, by kind
+     - After the tree
+     - After global route
+     - Final
+   * - Setup buffers (placement and repair)
+     - 83,495
+     - 83,018
+     - 83,018
+   * - Logic rebuilt by setup repair
+     - 5,070
+     - 7,274
+     - 7,274
+   * - Transition and load repair
+     - 11,066
+     - 11,457
+     - 11,457
+   * - Hold repair
+     - 4,341
+     - 6,017
+     - 6,017
+   * - Clock tree
+     - 2,599
+     - 2,599
+     - 2,599
+   * - Port buffers
+     - 90
+     - 90
+     - 90
+   * - Total placed (taps and fill apart)
+     - 207,177
+     - 210,133
+     - 210,133
+
+The growth is repair of die-wide nets.
+The 41 macros take 25,345 added cells on their address and write-data pins, the MAC lanes 22,110, the weight bus from the 16 weight macros to the 64 lanes 17,046, and the scan enable to every flop 3,739.
+These nets run up to 500 um under a 70 ps transition limit at SS, which needs a repeater every 30 to 60 um, and the plan's allowance had assumed local wiring.
+Hold buffers, planned at under 4,000, end at 6,017 once the scan chains follow the leaves of the clock tree; 2,236 of them are on macro write-data and address pins.
 
 Decoding schedule
 -----------------

@@ -6,6 +6,7 @@ r12 ran on 5 threads, r19 to r21 on 4, every other run on 8. A run stopped befor
 Slack is the flow's own timing at the slow corner (``make timing STAGE=...``), in ps, with placement parasitics before routing and global-route parasitics after.
 Area is the design area that the flow reports (cells, taps and macros), with its utilization of the core.
 A record of each run that decided something is beside this table.
+From r24 on, slack and overflow are those that the global-route stage reports after its repairs (``flow/post_grt.tcl``), and r24 to r29 are recorded in ``r24-r29-repair-growth.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +182,57 @@ A record of each run that decided something is beside this table.
      - 16
      - 0
      - 65.9% after placement, 68% after routing
+   * - r24
+     - 1768645 with timing-driven placement keeping no buffers (``GPL_KEEP_OVERFLOW = 0``)
+     - global route
+     - +9.1
+     - 0
+     - 7.2
+     - 292
+     - not run
+     - 62% after placement
+   * - r25
+     - 1768645 with soft placement blockages over the weight channels
+     - final (routed ECO, fill, GDS)
+     - +13.5
+     - 0
+     - 8.0
+     - 149
+     - 0
+     - 66% after placement
+   * - r26
+     - r25's placement, post-tree repair with ``-spend_slack 1``
+     - clock tree
+     - see the record
+     - see the record
+     - see the record
+     - not run
+     - not run
+     - 66% after placement
+   * - r27
+     - 1768645
+     - final (routed ECO, fill, GDS)
+     - +17.0
+     - 0
+     - 8.3
+     - 18
+     - 0
+     - 66.0% after placement
+   * - r28
+     - 1768645 with delay cells in the post-tree repair
+     - final (routed ECO, fill, GDS)
+     - +27.1
+     - 0
+     - 7.3
+     - 36
+     - 0
+     - 66.0% after placement
+   * - r29
+     - 1768645 with delay cells in the post-tree hold repair alone
+     - final (routed ECO, fill, GDS)
+     - +12.0
+     - 0
+     - 7.9
+     - 24
+     - 0
+     - 66.0% after placement
