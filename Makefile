@@ -92,11 +92,11 @@ own-checks: reset-x
 	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(LAYOUT_RESULTS)/scan_chains.json --work $(BUILD_DIR)/scan_shift --threads 4
 
 # the whole sign-off: every stage to GDS, equivalence, then the command and the project's own scripts side by
-# side; the command records its figures in runs/signoff.csv, and applies the release bars where
-# signoff/pending lists nothing
+# side. Where signoff/pending lists nothing, the command applies the release bars, which compare the figures
+# with runs/signoff.csv; otherwise it records them there. It takes only one of the two in a run.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_OUT = $(BUILD_DIR)/signoff/full
-SIGNOFF_BARS = $(if $(strip $(shell grep -v '^\s*\(#\|$$\)' signoff/pending)),,--release)
+SIGNOFF_BARS = $(if $(strip $(shell grep -v '^\s*\(#\|$$\)' signoff/pending)),--record,--release)
 signoff:
 	$(MAKE) final
 	mkdir -p $(BUILD_DIR)/equiv
@@ -104,7 +104,7 @@ signoff:
 	$(MAKE) -j2 signoff-command own-checks
 
 signoff-command:
-	signoff run signoff/ncd.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_BARS) \
+	signoff run signoff/ncd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) \
 		-D layout=$(LAYOUT_RESULTS) -D synth=$(BUILD_DIR)/synth --out $(SIGNOFF_OUT) > $(BUILD_DIR)/signoff.log 2>&1; \
 		status=$$?; tail -60 $(BUILD_DIR)/signoff.log; exit $$status
 

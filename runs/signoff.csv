@@ -1,7 +1,7 @@
 name,figure,value
 ncd,bench_decode_start_ns,47320
 ncd,bench_macs_per_kcycle,53632
-ncd,cell_area_um2,30068.1
+ncd,cell_area_um2,28691.3
 ncd,core_area_um2,173017
 ncd,die_area_um2,174861
 ncd,excepted_endpoints,26924
@@ -14,4 +14,4 @@ ncd,power_mw,428.103
 ncd,setup_slack_ns,0.020639
 ncd,synth_cells,105751
 ncd,timed_endpoints,139813
-ncd,wire_length_um,1.76298e+06
+ncd,wire_length_um,1.74941e+06
