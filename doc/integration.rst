@@ -1,42 +1,217 @@
 Hedonist-NCD integration notes
 ==============================
 
-``ncd`` is one flat hard block with top module ``ncd``.
-It takes three asynchronous clocks, one reset per clock, the frame input on the west edge, the PCM output on the east edge and the register ring on the north edge.
-The ports and their behaviour are given in the interface specification, and the pin places, port budgets and floorplan in the specification.
+``ncd`` is one flat hard block with top module ``ncd`` on ASAP7, a die of 511.56 x 341.82 um with its origin at the lower left corner.
+It holds 41 SRAM macros and, in layout run r27, 210,133 placed standard cells after the clock tree and timing repair, taps and fill not counted.
+It takes three asynchronous clocks and one reset per clock, and it meets 1.45 GHz on ``core_clk`` at the slow corner with the 15-year aging derates.
+Signals use M1 to M7, and M8 and M9 carry only the supply straps, which are the block's supply pins.
+What the ports do is given in the interface specification, and the port budgets, the floorplan and the power grid in the specification.
+The placement figures below come from the DEF of layout r27 and the timing, drop and power figures from the sign-off command's layout checks on r27, unless another run is named.
+All 22 checks of that run passed, but it left out lock, design, bench, coverage and mutants, so its goals check found no bench figure and the run is not a sign-off.
 
-Clocks and resets
------------------
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final routed database of one layout into ``build/handoff``, and reads each back in the tool that takes it.
+The delivered views are those of release 1.0 (commit f5a52ed, tag v1.0, layout run r31), whose layout equals r27's (the same final netlist), so the figures below name r27.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 25 55
+   :widths: 18 42 40
+
+   * - View
+     - Content
+     - How it is made
+   * - GDS (``ncd.gds``)
+     - Routed layout of the block, merged with the cell layouts, every metal and via layer from M1 to M9
+     - Written by the layout flow at its last stage. The kit's macros have no layout, so their cells are empty in it and must be replaced in the chip's merge.
+   * - LEF (``ncd.lef``)
+     - Abstract of the die with the signal pins on their edges, VDD and VSS as pins on their M8 and M9 straps, and obstructions over the whole die on M1 to M7
+     - Written from the final database by the layout tool, with the M8 and M9 obstructions taken out so that the supply straps stay pins
+   * - Liberty (``ncd_SS.lib``, ``ncd_FF.lib``)
+     - Timing models of the ports at SS and FF, built with the macros' typical views
+     - One layout-tool session per corner, with that corner's parasitics and the block's constraints without the port driving cell, so that the chip times its own driver
+   * - Netlist (``ncd.v``, ``ncd_logic.v``)
+     - Verilog of the routed block, once with the physical cells (taps, fill and decap) and supply pins and once with the logic cells only
+     - Written from the final database by the layout tool
+   * - SPEF (``ncd_SS.spef``, ``ncd_TT.spef``, ``ncd_FF.spef``)
+     - Parasitics of the routed block at SS, TT and FF
+     - Extracted from the final database with the kit's rules, which hold one model, so the three files are the same
+   * - SDC (``ncd_func.sdc``, ``ncd_shift.sdc``)
+     - Constraints of the ``func`` and ``shift`` modes as written after the clock tree, with the clocks propagated
+     - The committed constraints read in each mode on the final layout with the SS and FF parasitics, and written back by the timer
+
+The models' clock-to-output arcs carry no derates, while their input setup and hold checks do.
+With the same cell derates set at the top (1.113 late and 0.9215 early, as in the block's constraints), the models were 0.5 to 4.9 ps pessimistic against flat timing of the block on the output arcs at SS, and the input checks agreed to 0.0 ps.
+This was measured on r23 and not at FF.
+The chip must therefore apply the qualification derates to the block's models itself.
+Every figure that rests on macro timing is an estimate, because the kit's macros have typical-only views (see the section Estimates).
+
+The views of r27 read back as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Read-back on r27
+   * - GDS
+     - Opens with top cell ``ncd`` and 153 cells, and draws all 18 checked layers (M1 to M9 and V0 to V8). Its extent is 514.48 x 341.82 um, 2.92 um wider than the die, because the writer also puts the 26 placement-region outlines of the floorplan on layer 31/0, which the kit's layer table does not name, and three of them reach past the west die edge. That layer must be left out of the chip's merge.
+   * - Netlist
+     - Links to the cell and macro abstracts with 512,999 instances, 302,825 of them fill, tap or decap, with VDD and VSS on each
+   * - LEF and Liberty
+     - Link together as one instance in a wrapper, 511.56 x 341.82 um, with 328 signal pins on the edges (84 on M4, 108 on M5, 60 on M6, 76 on M7) and VDD and VSS on M8 and M9
+   * - Liberty, SS and FF
+     - 328 pins with capacitance, clocks ``core_clk``, ``pcm_clk`` and ``ring_clk``, 153 inputs with setup checks (150 with hold), 163 outputs with clock arcs, and 9 ports listed as untimed (``test_mode`` and ``s_axis_tdata[63:56]``)
+   * - SDC, both modes
+     - Three clocks on the logic netlist, with no unmatched object
+   * - SPEF, every corner
+     - No driver with loads left unannotated (1,779 drivers without loads have no wire)
+
+Two reports go with the views.
+The derated timing summary (``make timing-summary``) gives setup and hold slack by mode, corner and path group with the five worst endpoints of each group.
+On r27, with the sign-off parasitics, it agrees with the sign-off slack check to within 0.13 ps, except for setup in ``func`` at FF, where it gives +177.5 ps against +178.4 ps on the same endpoint.
+The clock trunk report lists each clock net above the last buffer-to-register level with its wire by layer and its share on M6 and M7, pin access left out.
+On r27 all 1,064 trunk nets have their wire on M6 and M7 alone (29,026 um).
+
+Pins
+----
+
+Every pin lies on the die edge, where standard-cell rows reach it, so the first buffer of each port stands beside it.
+The regions along the edges are fixed by the layout, and the place of a pin within its region can move from one layout to the next.
+Pins on the west and east edges are on M4 and M6, and pins on the north and south edges on M5 and M7.
+A pin shape reaches 0.084 um into the die and is 0.024 um wide on M4 and M5, and reaches 0.069 um in and is 0.032 um wide on M6 and M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 8 14 14 8
+
+   * - Interface
+     - Ports
+     - Edge
+     - Region, um
+     - Place in r27, um
+     - Layers
+   * - Core clock and reset
+     - ``core_clk``, ``core_rst_n``
+     - West
+     - y 86.08 to 127.91
+     - y 127.88, 127.89
+     - M4, M6
+   * - Frame input
+     - ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``
+     - West
+     - y 213.91 to 255.74
+     - y 214.00 to 255.66
+     - M4, M6
+   * - PCM clock, reset and handshake
+     - ``pcm_clk``, ``pcm_rst_n``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``
+     - East
+     - y 86.08 to 127.91
+     - ``pcm_clk`` y 117.52, the others y 127.76 to 127.89
+     - M4, M6
+   * - PCM data
+     - ``m_axis_tdata[63:0]``, ``m_axis_tid[5:0]``
+     - East
+     - y 213.91 to 255.74
+     - y 214.00 to 217.74
+     - M4, M6
+   * - Ring, with its clock and reset
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - North
+     - x 88.96 to 106.96
+     - x 104.94 to 106.96, ``ring_clk`` at 106.96
+     - M5, M7
+   * - Test inputs and the west chains
+     - ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` of chains 0 to 33 and 69 to 71
+     - South
+     - x 88.96 to 106.96
+     - x 88.98 to 106.96, ``scan_en`` 92.84, ``test_mode`` 103.60
+     - M5, M7
+   * - East chains
+     - ``scan_in`` and ``scan_out`` of chains 34 to 68
+     - South
+     - x 414.96 to 432.96
+     - x 414.99 to 432.91
+     - M5, M7
+
+Every input is timed as driven by a BUFx4 and every output as driving 10 fF.
+The port budgets count from the mean clock arrival at the block's port registers (specification, section Port budgets), so the chip's timing of an interface must add the block's insertion delay, which the Liberty models carry.
+
+Clocks
+------
+
+Each clock comes from its own port, and no clock is generated or divided inside the block.
+The clocks must come from sources that are asynchronous to each other or treated so, because every crossing inside the block is synchronized.
+The clock slew limit of 45 ps starts at the port, so the chip must drive each clock port with no more than the transition of a BUFx4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 12 12 24 24
 
    * - Clock
-     - Reset
-     - Enters
+     - Port
+     - ``func``
+     - ``shift``
+     - Domain
+     - Mean arrival at the port registers, SS, TT, FF (r27)
    * - ``core_clk``
-     - ``core_rst_n``
-     - West edge, lower street of the codebook group
+     - West, y 127.88, M4
+     - 689 ps
+     - 10 ns
+     - Everything but the ring side of the ring node and the read side of the PCM FIFO
+     - 332, 260, 222 ps
    * - ``ring_clk``
-     - ``ring_rst_n``
-     - North edge, above the street between the codebook group and the weight rows, with the ring ports
+     - North, x 106.96, M5
+     - 5 ns
+     - 10 ns
+     - Ring node, ring side
+     - 125, 98, 83 ps
    * - ``pcm_clk``
-     - ``pcm_rst_n``
-     - East edge, lower street of the state group, with the PCM handshake ports
+     - East, y 117.52, M6
+     - 2 ns
+     - 10 ns
+     - PCM FIFO read side and the PCM output
+     - 100, 78, 66 ps
 
-The clocks must come from sources that are asynchronous to each other or treated so, because every crossing inside the block is synchronized.
-No clock is divided inside the block, and every port is timed against its own clock port.
-The clock ports are placed where standard-cell rows reach the core edge, and the first buffer of each tree stands beside its port.
-The chip must drive each clock port with no more than the transition of a BUFx4, because the 45 ps clock slew limit starts at the port.
+Setup uncertainty is 20 ps and hold uncertainty 8 ps on every clock.
+In r27 the worst clock pin slew is 26.8 ps at TT, the skew 39.8 ps, and the port registers of ``core_clk`` lie within 18.9 ps of their mean arrival at SS.
+The worst setup slack of r27 is +23.9 ps at SS, +127.9 ps at TT and +178.4 ps at FF in ``func``, and the worst hold slack +7.5 ps at FF, +13.7 ps at TT and +25.8 ps at SS in both modes.
+Paths from or to a macro are estimates (see the section Estimates).
 
-The resets are active low and may be asserted asynchronously.
-Each must be held for the minimum length given in the interface specification, section Resets, with all three clocks running, and each may be asserted alone or together with the others.
-A release needs no alignment to any clock.
-The chip's reset controller must keep ``test_mode`` at 0 in functional use, because ``test_mode`` = 1 bypasses the reset synchronizers.
+Resets
+------
 
-Parameters
-----------
+The resets are active low, may be asserted asynchronously, alone or together, and are released through a two-flop synchronizer in their own domain, so a release needs no alignment to any clock.
+Each must be held for at least 100 ns with all three clocks running, which is 20 cycles of ``ring_clk`` and covers the synchronizer release and a flush handshake between any two domains.
+The reset ports are timed only by a bound of 2 ns from the port, with no hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 54 20
+
+   * - Reset
+     - Domain
+     - Clears
+     - After release
+   * - ``core_rst_n``
+     - ``core_clk``
+     - The core and its registers (to their reset values) and the pending table, and every call becomes fresh. The PCM packet in progress is completed with zero words, later packets are dropped, and the FIFO is emptied through its flush handshake. A ring request outstanding at this node is answered with error = 1. The memories and the registers marked "not reset" keep their contents.
+     - ``s_axis_tready`` high by the fourth rising edge of ``core_clk``
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - The ring node and the ring side of its FIFOs. Messages being forwarded are cut, and a request in progress is dropped without a response. Core registers keep their values.
+     - A start word is received from the fourth rising edge of ``ring_clk``
+   * - ``pcm_rst_n``
+     - ``pcm_clk``
+     - The PCM read side. A packet in progress is abandoned without ``m_axis_tlast``, and the FIFO's contents and the rest of the frame are discarded through the flush handshake. Decoding goes on.
+     - Output restarts with the packet of the next frame
+
+The interface specification, section Resets, gives the outcome of each reset at the ports in full.
+The chip's reset controller must hold ``test_mode`` at 0 in functional use, because ``test_mode`` = 1 bypasses the reset synchronizers.
+
+Ring
+----
 
 .. list-table::
    :header-rows: 1
@@ -55,25 +230,17 @@ Parameters
 The ring is a daisy chain.
 ``ring_in_*`` connects to the previous node's ``ring_out_*`` and ``ring_out_*`` to the next node's ``ring_in_*``.
 Each node adds one ``ring_clk`` cycle to forwarded messages, and a node held in ring reset breaks the ring until it is released.
-The ring master must keep exactly one request outstanding on the whole ring.
-
-Power
------
-
-The block's supply pins are its VDD and VSS straps on M9.
-M8 and M9 carry power only, and signals use M1 to M7.
-
-The IR analysis of the block assumes the chip's bump array, with each rail's bumps 50 um apart and the two rails staggered by 25 um in both directions.
-Each bump is modelled as source points on the M9 straps under a 16 um pad.
-The block's limit is 3% static drop per rail at this level, measured from those source points.
-The drop in the package, the bumps and the chip's own metal above the block adds to it and belongs to the chip's budget.
-A bump array with a larger pitch invalidates the block's IR result.
-
-The macros are charged their specified power, and the standard cells the power of the workload run's activity.
-The power figures are in the specification, section Power grid.
+The ring master must keep at most one request outstanding on the whole ring and send nothing until the response to it has returned, because a node starts its response only when no forwarded message is passing and a response must never meet other traffic (interface specification, section Ring).
 
 Scan
 ----
+
+The block has 72 scan chains, each inside one clock domain, so no lockup latches are needed.
+The chains are stitched after placement and reordered by clock-tree leaf once the tree is built, so their order, their lengths and which of them invert change with every layout.
+The layout flow writes a chain record with each chain's flops in order, its length and its number of inversions, at the clock tree stage after the reorder.
+The chain record is not one of the hand-off views.
+It is ``build/flow/results/asap7/ncd/base/scan_chains.json``, written by the layout flow, and it must be taken from the same build as the views, because another layout orders the chains differently.
+``scan_chains_stitch.json`` beside it holds the order before the reorder and does not match the delivered netlist.
 
 .. list-table::
    :header-rows: 1
@@ -82,54 +249,117 @@ Scan
    * - Port
      - Use
    * - ``scan_en``
-     - 1 selects scan shift. It is also the test enable of every clock gate.
+     - 1 selects scan shift. It is also the test enable of every clock gate, so every gated clock runs during shift.
    * - ``test_mode``
      - 1 during every test mode. Every synchronized reset and flush handshake then follows the primary reset pin of its domain, so that shifting never resets a flop.
    * - ``scan_in[71:0]``
-     - Inputs of the 72 scan chains (0 to 67 on core_clk, 68 on pcm_clk, 69 to 71 on ring_clk)
+     - Chain inputs
    * - ``scan_out[71:0]``
-     - Outputs of the 72 scan chains
-
-The chains are stitched after placement.
-No chain holds more than 450 flops, and each chain stays inside one clock domain, so no lockup latches are needed.
-The chain order and the domain of each chain are reported by the scan stage of the flow.
+     - Chain outputs, driven from the last flop of each chain
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 20 20 60
 
-   * - Mode
-     - Conditions
-   * - ``func``
-     - ``scan_en`` = 0, ``test_mode`` = 0, every clock at its functional frequency
-   * - ``shift``
-     - ``scan_en`` = 1, ``test_mode`` = 1, every clock port at 100 MHz
+   * - Chains
+     - Clock
+     - Flops in r27
+   * - 0 to 67
+     - ``core_clk``
+     - 439 or 440 each
+   * - 68
+     - ``pcm_clk``
+     - 119
+   * - 69 to 71
+     - ``ring_clk``
+     - 131 each
 
-Hand-off views
---------------
+No chain holds more than 450 flops.
+In r27, 14 of the 72 chains pass an odd number of inversions, so their data come out inverted, and the pattern source must take each chain's inversions from the chain record.
+The 90 flops of the reset and pointer synchronizers are not scanned, because the kit has no scan flop with an asynchronous reset.
 
-The Makefile builds every view from the final routed database.
-Every figure that rests on macro timing is an estimate, because the kit's macros have typical-only timing.
+Shift runs with ``test_mode`` = 1, ``scan_en`` = 1, all three resets held high and every clock port at 100 MHz.
+In ``shift`` every port, the scan ports included, is timed with 3 ns outside the block of the 10 ns period, each scan port against the clock of its chain and the other ports against ``core_clk``.
+``func`` is timed with ``scan_en`` and ``test_mode`` at 0, so capture with ``test_mode`` at 1 is in neither sign-off mode and its timing is unchecked.
+Every chain of r27 shifts exactly in a gate-level simulation of the routed netlist.
+
+Power
+-----
+
+The supply pins are the block's VDD and VSS straps, 1.6 um wide, on a 12.5 um pitch for each rail, with the two rails 6.25 um apart.
+On M9 they run north-south over the whole die, VSS at x = 3.08 + 12.5 k (41 straps) and VDD at x = 9.33 + 12.5 k (41 straps).
+On M8 they run east-west over the whole die, VSS at y = 3.08 + 12.5 k (28 straps) and VDD at y = 9.33 + 12.5 k (27 straps).
+Below them, straps on M7, M6 and M5 and the cell rails on M1 and M2 carry the supply to the cells and to the macros' M4 supply pins.
+
+The IR analysis assumes the chip's bump array over the block, with its centres measured from the die origin:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 16 34 16 34
 
-   * - View
-     - Content
-   * - GDS
-     - Routed layout of the block
-   * - LEF
-     - Abstract with the pins on their sides, the M9 supply straps and obstructions up to M7
-   * - Liberty
-     - Timing model of the block's ports at SS and FF with the qualification derates
-   * - Netlist
-     - Scan-inserted Verilog netlist of the routed block
-   * - SPEF
-     - Extracted parasitics of the routed block
-   * - SDC
-     - Constraints of the ``func`` and ``shift`` modes
-   * - Timing summary
-     - Derated setup and hold summary per mode and corner
-   * - Trunk report
-     - Per-net report that every clock net above the final buffer-to-flop level is routed on M6 and M7, excluding pin-access vias
+   * - Rail
+     - Bump centres, um
+     - Bumps
+     - Source points
+   * - VDD
+     - (25 + 50 i, 25 + 50 j)
+     - 70 (10 x 7)
+     - 210
+   * - VSS
+     - (50 i, 50 j)
+     - 77 (11 x 7), cut where a pad crosses the die edge
+     - 220
+
+Each bump is a 16 um pad, modelled as source points on every M9 strap of its rail within 8 um of its centre, at its centre and 6 um to either side along the strap.
+A bump array with a larger pitch, or bumps away from these places, invalidates the block's drop figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 30 36
+
+   * - Rail
+     - Limit
+     - Static drop in r27, estimated
+     - Left to the limit
+   * - VDD
+     - 3% (21 mV of the 0.7 V that the analysis uses)
+     - 2.62% (18.3 mV), at a macro clock buffer at (263.25, 168.75)
+     - 0.38% (2.7 mV)
+   * - VSS
+     - 3% (21 mV)
+     - 2.51% (17.6 mV), at a logic cell beside that buffer at (259.04, 168.48)
+     - 0.49% (3.4 mV)
+
+The drop in the package, the bumps and the chip's own metal above the block adds to the block's and belongs to the chip's budget (specification, section Power grid).
+In r27 the block draws an estimated 427 mW in the workload run at TT, of which 368 mW is the macros'.
+The drop and power figures are estimates because they rest on the macros' typical views and specified power (see the section Estimates).
+
+Halos and keep-outs
+-------------------
+
+The abstract blocks M1 to M7 over the whole die, and M8 and M9 hold only the block's supply straps, so the chip routes no signal over the block.
+The core lies 1.08 um inside the die edge on every side, and no cell or macro of the block stands in that margin.
+Inside the block every macro keeps a 2 um halo, rows stop 2.3 um above and below each macro, the power grid keeps its own 2 um halo around the macros, and the channels between facing macros keep 6 um of rows (specification, section Floorplan).
+These are fixed in the layout and ask nothing of the chip.
+
+Estimates
+---------
+
+The following figures rest on estimates and should be read as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Estimate
+     - Figures that rest on it
+   * - The macros have typical-only timing views, used at every corner with a further 10% derate (1.224 late, 0.829 early)
+     - Every path from or to a macro (11,014 endpoints, worst setup +35.6 ps at SS and worst hold +8.7 ps at FF in the derated timing summary of r27), the macros' minimum period, and the macro arcs inside the Liberty models
+   * - The macros' power is what their typical views and the specified figures (6, 4, 2 and 1 mW by size) give
+     - The block's power (427 mW in r27, 368 mW of it the macros') and both static drop figures
+   * - The kit's extraction rules hold one model
+     - The SS, TT and FF parasitics are the same, so wire spread between corners is not modelled
+   * - The standard-cell activity comes from a simulation without cell delays
+     - Glitch power is left out of the power and drop figures
+   * - The macros have no layout in the kit
+     - Layout rule and connectivity checks see the macros only as their LEF pins
