@@ -7,6 +7,7 @@ Slack is the flow's own timing at the slow corner (``make timing STAGE=...``), i
 Area is the design area that the flow reports (cells, taps and macros), with its utilization of the core.
 A record of each run that decided something is beside this table.
 From r24 on, slack and overflow are those that the global-route stage reports after its repairs (``flow/post_grt.tcl``), and r24 to r29 are recorded in ``r24-r29-repair-growth.rst``.
+r27, r30 and r31 have the same final netlist (equal checksums).
 
 .. list-table::
    :header-rows: 1
@@ -236,3 +237,21 @@ From r24 on, slack and overflow are those that the global-route stage reports af
      - 24
      - 0
      - 66.0% after placement
+   * - r30
+     - cf33db4, clean checkout (``make signoff``; the command stopped at the options, see ``r31-release.rst``)
+     - final (routed ECO, fill, GDS)
+     - +17.0
+     - 0
+     - 8.3
+     - 18
+     - 0
+     - 66.0% after placement, 67.2% after routing
+   * - r31
+     - f5a52ed (release 1.0), clean checkout, ``make signoff``
+     - final and sign-off (``r31-release.rst``)
+     - +17.0
+     - 0
+     - 8.3
+     - 18
+     - 0
+     - 66.0% after placement, 67.2% after routing
