@@ -77,12 +77,12 @@ These nets span up to 500 um at a 70 ps transition limit at SS, which needs a re
 r24 tested whether timing-driven placement, which keeps the buffers of its repair under ideal clocks (86,226 in r23), was the cause: with ``GPL_KEEP_OVERFLOW = 0`` placement kept none, the placement repair added 42,252 for transitions and the repair after the tree 81,005, so global route held 205,267 cells, 4,866 fewer than r27 with the same other changes, but the buffers that placement had spread were then crowded at the macro channels (292 gcell edges over capacity against 18).
 The setting was not kept, since the overflow outweighed 2% of the cells.
 
-r26 repeated r25's post-tree repair with ``set_opt_config -spend_slack 1``, which gives slack beyond the target for area.
-It inserted 18,253 buffers against 17,778 and resized 78,791 cells against 84,794, with a worse slack at the end of the step (-36.9 against -52.5 ps before global route); the setting was not kept.
+r26 repeated r25's post-tree repair with the repair set to give slack beyond the target back for area and power.
+It inserted 18,253 buffers against 17,778 and resized 78,791 cells against 84,794, with a better worst slack at the end of that step (-36.9 against -52.5 ps before global route) but 62 endpoints missing against 34; it bought no cells back, and the setting was not kept.
 
 Power recovery runs as a step after global route (``flow/post_grt.tcl``, ``repair_timing -recover_power 100`` with 10 ps of setup margin).
-On r24, r25 and r27 it took nothing back: every pass was undone (rows marked x), also with a vectorless power test set, so it removes no buffer in this flow.
-The flow's own power recovery (``RECOVER_POWER``) stopped with STA-0103 under two corners, because it reports power without a scene.
+On r24, r25 and r27 it took nothing back: every pass was undone, also with a vectorless power test set, so it removes no buffer in this flow.
+The flow's own power recovery (``RECOVER_POWER``) stopped with an error under two corners, because it reports power without naming a corner.
 
 r28 let the hold repair after the tree use the delay cells (HB1xp67 to HB4xp67), because the hold chains to the write data of the two westmost weight macros, five buffers a pin, stood in the channel where global routing overflowed in r27.
 Post-tree hold cells fell from 4,341 to 2,546, but setup repair took another 7,600 cells in the same step (216,065 placed in all against 210,133), and the overflow rose from 18 to 36 edges.

@@ -202,7 +202,7 @@ r27, r30 and r31 have the same final netlist (equal checksums).
      - 0
      - 66% after placement
    * - r26
-     - r25's placement, post-tree repair with ``-spend_slack 1``
+     - r25's placement, post-tree repair that gives spare slack back for area
      - clock tree
      - see the record
      - see the record
