@@ -90,7 +90,21 @@ module ncd_activation #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(post_write_valid && queue_valid[queue_tail] && !(queue_pop && queue_head == queue_tail)));
+  // the check waits for the first reset, because the state before it is arbitrary
+  // only the check reads this flag, so synthesis removes it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // the flag is used in the property, where it is sampled before the clock edge. disable iff reads current
+  // values, so after a one-cycle reset (which the reset synchronizer can give from a random start) it would
+  // arm the check on the state from before that reset
+  assert property (@(posedge clk) disable iff (!rst_n)
+    reset_seen |-> !(post_write_valid && queue_valid[queue_tail] && !(queue_pop && queue_head == queue_tail)));
 
   // macro ports: lane fetch first, then the control port, then the queue
   logic       fetch;

@@ -184,8 +184,18 @@ module ncd_pcm_fifo (
     end
   end
 
+  // the checks wait for the first core reset, because the state before it is arbitrary
+  // only the checks read this flag, so synthesis removes it
+  logic core_reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && core_reset_seen) begin
       assert (!(accept && used[6]));
       assert (!(descriptor_push && descriptor_used == 2'd2));
       assert (!(pcm_word_valid && !write_open && !discard));

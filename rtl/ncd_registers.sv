@@ -565,8 +565,11 @@ module ncd_registers (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) wrow_write_valid |-> $stable(weight_stage));
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) cb_write_valid |-> $stable(cb_stage));
+  // the flag is used in the property, where it is sampled before the clock edge. disable iff reads current
+  // values, so after a one-cycle reset (which the reset synchronizer can give from a random start) it would
+  // arm the checks on the state from before that reset
+  assert property (@(posedge clk) disable iff (!rst_n) reset_seen && wrow_write_valid |-> $stable(weight_stage));
+  assert property (@(posedge clk) disable iff (!rst_n) reset_seen && cb_write_valid |-> $stable(cb_stage));
   assign cb_write_data = cb_stage;
 
   // read path, one-hot layer and field selects from the capture stage

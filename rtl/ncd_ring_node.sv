@@ -259,8 +259,18 @@ module ncd_ring_node #(
     .ravail(request_available)
   );
 
+  // the ring side checks wait for the first ring reset, because the state before it is arbitrary
+  // only the checks read this flag, so synthesis removes it
+  logic ring_reset_seen = 1'b0;
+
   always_ff @(posedge ring_clk) begin
-    if (ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst_n && ring_reset_seen) begin
       assert (!(push && request_used == 5'd16));
     end
   end
@@ -397,7 +407,7 @@ module ncd_ring_node #(
   end
 
   always_ff @(posedge ring_clk) begin
-    if (ring_rst_n) begin
+    if (ring_rst_n && ring_reset_seen) begin
       assert (!(forward_now && tx_busy));
       assert (!(tx_state == TX_DATA && from_core && response_available == '0));
     end
@@ -516,8 +526,17 @@ module ncd_ring_node #(
   assign response_push  = core_open && resp_valid && response_room;
   assign response_entry = resp_kind ? {15'd0, resp_error} : resp_data;
 
+  // the core side check waits for the first core reset in the same way
+  logic core_side_reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      core_side_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && core_side_reset_seen) begin
       assert (!(response_push && response_used == 7'd64));
     end
   end

@@ -4,6 +4,8 @@ module staging_break_tb;
 
   localparam logic [15:0] ADDR_WEIGHT_STAGE = 16'h0200;
   localparam logic [15:0] ADDR_WEIGHT_COMMIT = 16'h0220;
+  localparam logic [15:0] ADDR_CB_STAGE = 16'h0240;
+  localparam logic [15:0] ADDR_CB_COMMIT = 16'h0250;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -14,6 +16,7 @@ module staging_break_tb;
   logic [15:0] req_data = '0;
   wire req_ready;
   wire wrow_write_valid;
+  wire cb_write_valid;
 
   ncd_registers dut (
     .clk             (clk),
@@ -29,7 +32,8 @@ module staging_break_tb;
     .frame_done      (1'b0),
     .frame_error     (1'b0),
     .frame_overrun   (1'b0),
-    .wrow_write_valid(wrow_write_valid)
+    .wrow_write_valid(wrow_write_valid),
+    .cb_write_valid  (cb_write_valid)
   );
 
   always #0.5 clk = ~clk;
@@ -46,24 +50,38 @@ module staging_break_tb;
     req_valid = 1'b0;
   endtask
 
+  bit codebook;
+
   initial begin
+    codebook = $test$plusargs("codebook");
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
 
-    for (int i = 0; i < 32; i++)
-      write_word(ADDR_WEIGHT_STAGE + 16'(i), 16'(i * 16'h0101));
+    if (codebook) begin
+      for (int i = 0; i < 16; i++)
+        write_word(ADDR_CB_STAGE + 16'(i), 16'(i * 16'h0301));
+    end else begin
+      for (int i = 0; i < 32; i++)
+        write_word(ADDR_WEIGHT_STAGE + 16'(i), 16'(i * 16'h0101));
+    end
 
-    // scan shift clocks every staging word, so the row changes in the cycles before its commit
+    // scan shift clocks every staging word, so the row or entry changes in the cycles before its commit
     if (!$test$plusargs("keep_staging"))
       scan_en = 1'b1;
-    write_word(ADDR_WEIGHT_COMMIT, 16'd5);
-    wait (wrow_write_valid);
+    if (codebook) begin
+      write_word(ADDR_CB_COMMIT, 16'h0205);
+      wait (cb_write_valid);
+    end else begin
+      write_word(ADDR_WEIGHT_COMMIT, 16'd5);
+      wait (wrow_write_valid);
+    end
     repeat (3) @(negedge clk);
     scan_en = 1'b0;
 
     repeat (5) @(negedge clk);
-    $display("staging_break: end of run, scan_en %s during the commit", $test$plusargs("keep_staging") ? "low" : "high");
+    $display("staging_break: end of run, scan_en %s during the %s commit", $test$plusargs("keep_staging") ? "low" : "high",
+             codebook ? "codebook" : "weight");
     $finish;
   end
 
