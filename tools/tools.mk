@@ -38,5 +38,6 @@ include $(PROJECT_DIR)/tools/equiv.mk
 LAYOUT_ECO = $(LAYOUT_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/tools/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 include $(PROJECT_DIR)/tools/reset_x.mk
 include $(PROJECT_DIR)/tools/staging_break.mk
+include $(PROJECT_DIR)/tools/assertion_break.mk
 include $(PROJECT_DIR)/tools/summary.mk
 include $(PROJECT_DIR)/tools/handoff.mk
