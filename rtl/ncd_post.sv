@@ -109,8 +109,21 @@ module ncd_post #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(desc_valid && fifo_count == 3'd4 && !fifo_pop));
-  assert property (@(posedge clk) disable iff (!rst_n) !(drain_valid && fifo_count == 3'd0));
+  // the checks wait for the first reset, because the state before it is arbitrary
+  // only the checks read this flag, so synthesis removes it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // the flag is used in the property, where it is sampled before the clock edge. disable iff reads current
+  // values, so after a one-cycle reset (which the reset synchronizer can give from a random start) it would
+  // arm the checks on the state from before that reset
+  assert property (@(posedge clk) disable iff (!rst_n) reset_seen |-> !(desc_valid && fifo_count == 3'd4 && !fifo_pop));
+  assert property (@(posedge clk) disable iff (!rst_n) reset_seen |-> !(drain_valid && fifo_count == 3'd0));
 
   // drain position
   logic [POSITION_BITS-1:0] position;
@@ -434,7 +447,8 @@ module ncd_post #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && queue_count == 3'd4 && !queue_pop));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    reset_seen |-> !(queue_push && queue_count == 3'd4 && !queue_pop));
 
   // act and gru word packing, stage 18
   logic [63:0] pack_word;
