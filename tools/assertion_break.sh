@@ -16,7 +16,9 @@ files[pcm_fifo]="$rtl/ncd_pcm_fifo.sv $rtl/ncd_synchronizer.sv $rtl/ncd_async_fi
 $models/fakeregfile_64x64.sv $tests/pcm_fifo_break_tb.sv"
 files[ring_node]="$rtl/ncd_ring_node.sv $rtl/ncd_synchronizer.sv $rtl/ncd_async_fifo.sv $tests/ring_node_break_tb.sv"
 files[registers]="$rtl/ncd_registers.sv $rtl/ncd_clock_gate.sv $models/ICGx1_ASAP7_75t_L.sv $tests/staging_break_tb.sv"
-for unit in activation pcm_fifo ring_node; do
+files[post]="$rtl/ncd_post.sv $rtl/ncd_clock_gate.sv $rtl/ncd_requant.sv $rtl/ncd_pwl.sv $models/ICGx1_ASAP7_75t_L.sv \
+$tests/post_break_tb.sv"
+for unit in activation pcm_fifo ring_node post; do
   top[$unit]=${unit}_break_tb
   prefix[$unit]=${unit}_break
 done
@@ -43,6 +45,11 @@ runs=(
   "registers-codebook-control registers +keep_staging,+codebook pass"
   "registers-weight-staging registers - 1"
   "registers-codebook-staging registers +codebook 2"
+  "post-control post +mode=control pass"
+  "post-descriptor-overflow post +mode=descriptor_overflow 1"
+  "post-drain-empty post +mode=drain_empty 2"
+  "post-queue-overflow post +mode=queue_overflow 3"
+  "post-before-reset post +mode=before_reset early"
 )
 
 failures=0
@@ -123,7 +130,7 @@ for entry in "${runs[@]}"; do
 done
 
 # every assertion of each unit must have fired in a broken run of its own
-for unit in activation pcm_fifo ring_node registers; do
+for unit in activation pcm_fifo ring_node registers post; do
   count=$(grep -cE '^\s*assert\b' "$rtl/ncd_$unit.sv")
   [ "$count" -gt 0 ] || fail "ncd_$unit.sv holds no assertion"
   for ((n = 1; n <= count; n++)); do
