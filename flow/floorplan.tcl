@@ -108,10 +108,11 @@ for {set index 0} {$index < 12} {incr index} {
     set orientation [expr {$faces_down ? "R180" : "MY"}]
   }
   put [lindex $codebooks $index] $x $y $orientation
+  # select boxes stay inside the core
   if {$faces_down} {
-    lappend codebook_boxes $index [list [expr {$x - 4}] [expr {$y - 14}] [expr {$x + $ram_narrow_w + 4}] [expr {$y - 2}]]
+    lappend codebook_boxes $index [list [expr {max(0.0, $x - 4)}] [expr {$y - 14}] [expr {$x + $ram_narrow_w + 4}] [expr {$y - 2}]]
   } else {
-    lappend codebook_boxes $index [list [expr {$x - 4}] [expr {$y + $ram_narrow_h + 2}] [expr {$x + $ram_narrow_w + 4}] [expr {$y + $ram_narrow_h + 14}]]
+    lappend codebook_boxes $index [list [expr {max(0.0, $x - 4)}] [expr {$y + $ram_narrow_h + 2}] [expr {$x + $ram_narrow_w + 4}] [expr {$y + $ram_narrow_h + 14}]]
   }
 }
 

@@ -103,6 +103,44 @@ foreach feed_name [array names fed] {
     }
   }
 }
+
+# staging registers launch late
+# each staging word's gated clock reached its flops about 58 ps (FF) ahead of the macro clock pins, so
+# the short paths to the nearest macros missed the macros' 50 ps hold and took 612 hold buffers on weight
+# write data and 165 on codebook write data (r31), most of them in the westmost weight channel. Those
+# paths have a two-cycle setup, so each word's gated clock passes five small buffers first
+set dbu [$block getDbUnitsPerMicron]
+set stage_delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set stage_delay_length 5
+set delayed 0
+foreach gate [$block getInsts] {
+  if {![regexp {^u_registers\.gen_(weight|cb)_stage\\?\[(\d+)\\?\]\.u_gate\.u_cell$} [$gate getName] -> kind word]} {
+    continue
+  }
+  set output [$gate findITerm GCLK]
+  set gated [$output getNet]
+  lassign [$gate getLocation] x y
+  $output disconnect
+  set previous [odb::dbNet_create $block clknet_${kind}_stage_delay_${word}_0]
+  $previous setSigType CLOCK
+  $output connect $previous
+  for {set step 1} {$step <= $stage_delay_length} {incr step} {
+    set buffer [odb::dbInst_create $block $stage_delay_master clkbuf_${kind}_stage_delay_${word}_$step]
+    [$buffer findITerm A] connect $previous
+    if {$step < $stage_delay_length} {
+      set previous [odb::dbNet_create $block clknet_${kind}_stage_delay_${word}_$step]
+      $previous setSigType CLOCK
+      [$buffer findITerm Y] connect $previous
+    } else {
+      [$buffer findITerm Y] connect $gated
+    }
+    $buffer setLocation [expr {$x + $step * 2 * $dbu}] $y
+    $buffer setPlacementStatus PLACED
+  }
+  incr delayed
+}
+puts "post_cts: $delayed staging word clocks delayed by $stage_delay_length buffers"
+
 source $::env(PROJECT_DIR)/flow/clock_spacing.tcl
 clock_spacing_moves 4
 source $::env(PROJECT_DIR)/flow/scan_reorder.tcl
