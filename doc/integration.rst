@@ -42,9 +42,46 @@ The delivered views are those of release 1.0 (commit f5a52ed, tag v1.0, layout r
      - The committed constraints read in each mode on the final layout with the SS and FF parasitics, and written back by the timer
 
 The models' clock-to-output arcs carry no derates, while their input setup and hold checks do.
-With the same cell derates set at the top (1.113 late and 0.9215 early, as in the block's constraints), the models were 0.5 to 4.9 ps pessimistic against flat timing of the block on the output arcs at SS, and the input checks agreed to 0.0 ps.
-This was measured on r23 and not at FF.
-The chip must therefore apply the qualification derates to the block's models itself.
+``make model-check`` compares the models of a hand-off folder with flat timing of the block, one timer session for each view and corner.
+One session times a wrapper that holds the model, the other the logic netlist with its SPEF and the corner's libraries.
+Both read the block's constraints with the same cell derates (1.113 late and 0.9215 early) and the same port driving cell and loads, with every port delay on the clock at the port, because the wrapper has no register inside the block to refer to.
+The memory-load multicycle paths are left out, since they name cells inside the block and no port path passes them.
+The reset pins are compared as recovery checks against their own clocks.
+The model holds the block's clock insertion delay inside its checks, so under the block's own 2 ns reset bound, which ignores clock latency, the models read 108 to 314 ps optimistic at SS in a separate timer run.
+The check fails when a session fails, when a port has a figure in one view only or in neither, or when the model is optimistic by more than 2 ps (a quarter of the 8 ps hold uncertainty, so that the chip's own uncertainty still covers it) or pessimistic by more than 10 ps (1.5% of the ``core_clk`` period) on any port.
+Nine ports have no figure in either view (``test_mode``, held at 0, and ``s_axis_tdata[63:56]``, which nothing reads), and the reset pins have no hold check.
+
+On layout r36 the differences were as follows, given as flat slack minus model slack, so that a positive figure means the model is pessimistic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 35 35
+
+   * - Check
+     - Ports
+     - SS (ps)
+     - FF (ps)
+   * - Clock to output, max
+     - 163
+     - +1.67 (``m_axis_tlast``) to +6.67 (``scan_out[35]``)
+     - +1.49 (``m_axis_tvalid``) to +6.52 (``scan_out[35]``)
+   * - Clock to output, min
+     - 163
+     - +0.42 (``m_axis_tvalid``) to +2.76 (``scan_out[36]``)
+     - +0.45 (``m_axis_tvalid``) to +2.71 (``scan_out[35]``)
+   * - Input setup
+     - 153
+     - -0.14 (``scan_in[43]``) to +1.21 (``scan_in[70]``)
+     - -0.22 (``scan_en``) to +1.23 (``scan_in[70]``)
+   * - Input hold
+     - 150
+     - -0.99 (``scan_in[70]``) to +0.41 (``ring_in_data[1]``)
+     - -0.83 (``scan_in[70]``) to +0.20 (``ring_in_data[13]``)
+
+The output arcs are pessimistic at every port, as expected, because the chip's cell derate also acts on the wire inside each arc, which the flat timing derates by 1.05 late and 0.95 early.
+The largest optimism, 0.99 ps on the hold check of ``scan_in[70]`` at SS, has not been traced to its cause.
+The report (``model_check.txt`` in the comparison folder) also gives these figures by port group.
+The chip must therefore apply the qualification derates to the block's models itself, and time the reset pins as recovery checks against their clocks.
 Every figure that rests on macro timing is an estimate, because the kit's macros have typical-only views (see the section Estimates).
 
 The views of r27 read back as follows.
