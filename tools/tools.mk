@@ -41,3 +41,4 @@ include $(PROJECT_DIR)/tools/staging_break.mk
 include $(PROJECT_DIR)/tools/assertion_break.mk
 include $(PROJECT_DIR)/tools/summary.mk
 include $(PROJECT_DIR)/tools/handoff.mk
+include $(PROJECT_DIR)/tools/model_check.mk
