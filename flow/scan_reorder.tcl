@@ -91,6 +91,12 @@ proc reorder_first_stage {inst clock_of} {
   return 0
 }
 
+# the staging registers are clocked late on purpose (flow/post_cts.tcl), and a chain's ends are port registers,
+# which must stand near the mean clock arrival, so no chain begins or ends on one
+proc reorder_late_clock {inst} {
+  return [regexp {^u_registers\.gen_(weight|cb)_stage} [$inst getName]]
+}
+
 proc reorder_crossings {order} {
   set count 0
   for {set i 1} {$i < [llength $order]} {incr i} {
@@ -164,19 +170,30 @@ dict for {clock entries} $domains {
     }
   }
 
-  # chains cut from the sequence at the stitch's lengths; a first stage at the end swaps with the latest
-  # flop before it that is none
+  # chains cut from the sequence at the stitch's lengths; where a late-clocked flop heads a chain, the
+  # earliest flop that is none moves to the head, and a first stage or a late-clocked flop at the end swaps
+  # with the latest flop before it that is neither
   set start 0
   foreach entry $entries {
     lassign $entry chain old head
     set length [llength $old]
     set order [lrange $sequence $start [expr {$start + $length - 1}]]
     incr start $length
-    for {set i [expr {$length - 1}]} {$i >= 0} {incr i -1} {
-      if {![reorder_first_stage [lindex $order $i] $clock_of]} { break }
+    for {set j 0} {$j < $length} {incr j} {
+      if {![reorder_late_clock [lindex $order $j]]} { break }
     }
-    if {$i < 0} {
-      error "scan reorder: every flop of chain [dict get $chain index] is a synchronizer's first stage"
+    if {$j >= $length} {
+      error "scan reorder: every flop of chain [dict get $chain index] is clocked late"
+    }
+    if {$j != 0} {
+      set first [lindex $order $j]
+      set order [concat [list $first] [lreplace $order $j $j]]
+    }
+    for {set i [expr {$length - 1}]} {$i > 0} {incr i -1} {
+      if {![reorder_first_stage [lindex $order $i] $clock_of] && ![reorder_late_clock [lindex $order $i]]} { break }
+    }
+    if {$i <= 0} {
+      error "scan reorder: chain [dict get $chain index] has no flop to end on"
     }
     if {$i != $length - 1} {
       set tail [lindex $order $i]
