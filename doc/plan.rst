@@ -5,7 +5,7 @@ Hedonist-NCD is the neural speech-codec decoder of the voice-gateway chip.
 Every call sends one packet per 40 ms frame with six 8-bit residual vector-quantization indices, and the block turns each packet into 640 samples of 16-bit PCM at 16 kHz.
 One instance serves up to 64 calls.
 The block is one flat level named ``ncd`` with top module ``ncd``.
-It is implemented on ASAP7 at 1.45 GHz at the slow corner (SS, 0.63 V, 100 C) with the 15-year aging derates, 41 SRAM macros and, in the plan, about 80,000 placed standard cells (the final layout holds 210,133, counted under Units).
+It is implemented on ASAP7 at 1.45 GHz at the slow corner (SS, 0.63 V, 100 C) with the 15-year aging derates, 41 SRAM macros and, in the plan, about 80,000 placed standard cells (the final layout holds 207,642, counted under Units).
 
 What is seen at the ports and registers is specified in the interface specification.
 This document gives the units, the schedule, the timing, the memories, the floorplan and the clock and power structure, with the budgets that size them.
@@ -59,7 +59,7 @@ The throughput target needs at least 48 MACs a cycle, which the reference networ
 If the first synthesis is far from the planned size at 64 lanes, the size plan is corrected here and the lane count stays.
 
 The planned budget was 67,000 synthesized cells and 80,000 placed, with 13,000 for the clock tree and all repair.
-The measured counts below replace it; they come from ``make census`` on run r27, the flow of commit 1768645 on the frozen RTL of commit e3980c1.
+The measured counts below replace it; they come from ``make census`` on run r41, the flow of commit 47ca151 on the frozen RTL of commit e3980c1.
 Unnamed synthesized cells are counted with the unit of the registers that they feed.
 
 .. list-table::
@@ -115,38 +115,38 @@ Unnamed synthesized cells are counted with the unit of the registers that they f
      - After global route
      - Final
    * - Setup buffers (placement and repair)
-     - 83,495
-     - 83,018
-     - 83,018
+     - 82,125
+     - 81,797
+     - 81,797
    * - Logic rebuilt by setup repair
-     - 5,070
-     - 7,274
-     - 7,274
+     - 5,043
+     - 6,263
+     - 6,263
    * - Transition and load repair
-     - 11,066
-     - 11,457
-     - 11,457
+     - 11,140
+     - 11,333
+     - 11,333
    * - Hold repair
-     - 4,341
-     - 6,017
-     - 6,017
+     - 3,865
+     - 5,332
+     - 5,332
    * - Clock tree
-     - 2,599
-     - 2,599
-     - 2,599
+     - 2,839
+     - 2,839
+     - 2,839
    * - Port buffers
      - 90
      - 90
      - 90
    * - Total placed (taps and fill apart)
-     - 207,177
-     - 210,133
-     - 210,133
+     - 205,564
+     - 207,642
+     - 207,642
 
 The growth is repair of die-wide nets.
-The 41 macros take 25,345 added cells on their address and write-data pins, the MAC lanes 22,110, the weight bus from the 16 weight macros to the 64 lanes 17,046, and the scan enable to every flop 3,739.
+The 41 macros take 22,928 added cells on their address and write-data pins, the MAC lanes 21,528, the weight bus from the 16 weight macros to the 64 lanes 16,807, and the scan enable to every flop 3,840.
 These nets run up to 500 um under a 70 ps transition limit at SS, which needs a repeater every 30 to 60 um, and the plan's allowance had assumed local wiring.
-Hold buffers, planned at under 4,000, end at 6,017 once the scan chains follow the leaves of the clock tree; 2,236 of them are on macro write-data and address pins.
+Hold buffers, planned at under 4,000, end at 5,332 once the scan chains follow the leaves of the clock tree and the staging registers launch late, and 1,465 of them are on macro write-data and address pins, most on the state memory's single-cycle write data.
 
 Decoding schedule
 -----------------

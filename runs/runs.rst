@@ -8,6 +8,7 @@ Area is the design area that the flow reports (cells, taps and macros), with its
 A record of each run that decided something is beside this table.
 From r24 on, slack and overflow are those that the global-route stage reports after its repairs (``flow/post_grt.tcl``), and r24 to r29 are recorded in ``r24-r29-repair-growth.rst``.
 r27, r30 and r31 have the same final netlist (equal checksums).
+r32 to r38 are recorded in ``r32-r38-westmost-channel.rst`` and r39 to r41 in ``r39-r41-release.rst``; for r32 to r34, whose databases were not kept, slack is that after the routed ECO.
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +256,93 @@ r27, r30 and r31 have the same final netlist (equal checksums).
      - 18
      - 0
      - 66.0% after placement, 67.2% after routing
+   * - r32
+     - 3559316 with the weight staging registers in a box in the middle of the band
+     - final (routed ECO, fill, GDS)
+     - -49.2 after the ECO
+     - -3,299
+     - -4.4
+     - 95
+     - 0
+     - 66% after placement
+   * - r33
+     - 3559316 with that box beside the activation macros
+     - final (routed ECO, fill, GDS)
+     - +23.0 after the ECO
+     - 0
+     - 5.6
+     - 97
+     - 0
+     - 66% after placement
+   * - r34
+     - 3559316 with that box at the west end of the band
+     - final (routed ECO, fill, GDS)
+     - -40.7 after the ECO
+     - -1,310
+     - 3.8
+     - 166
+     - 0
+     - 66% after placement
+   * - r35
+     - 3559316 with the westmost weight channel 2.16 um wider
+     - final (routed ECO, fill, GDS)
+     - +15.8
+     - 0
+     - 2.7
+     - 18
+     - 0
+     - 66% after placement, 67% after routing
+   * - r36
+     - c948013 (staging words' clocks delayed), kept
+     - final (routed ECO, fill, GDS)
+     - +17.8
+     - 0
+     - 8.1
+     - 8
+     - 0
+     - 66% after placement, 67% after routing
+   * - r37
+     - c948013 with the channel of r35
+     - final (routed ECO, fill, GDS)
+     - +9.2
+     - 0
+     - 6.5
+     - 2
+     - 0
+     - 66% after placement, 67% after routing
+   * - r38
+     - r37 with the west street's pin span narrowed
+     - final (routed ECO, fill, GDS)
+     - +19.1
+     - 0
+     - 7.7
+     - 36
+     - 0
+     - 66% after placement, 67% after routing
+   * - r39
+     - c948013, clean checkout, ``make signoff`` (stopped: clock trunk check failed on one net, ``r39-r41-release.rst``)
+     - final and part of the sign-off
+     - +17.8
+     - 0
+     - 8.1
+     - 8
+     - 0
+     - 66% after placement, 67% after routing
+   * - r40
+     - 1cf2f23, clean checkout, ``make signoff`` (stopped: port skew would fail, ``r39-r41-release.rst``)
+     - final and part of the sign-off
+     - +10.7
+     - 0
+     - 8.0
+     - 12
+     - 0
+     - 66% after placement, 67% after routing
+   * - r41
+     - 47ca151 (release 1.1), clean checkout, ``make signoff``
+     - final and sign-off (``r39-r41-release.rst``)
+     - +13.1
+     - 0
+     - 7.5
+     - 17
+     - 0
+     - 66% after placement, 67% after routing
