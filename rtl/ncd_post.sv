@@ -125,6 +125,10 @@ module ncd_post #(
   assert property (@(posedge clk) disable iff (!rst_n) reset_seen |-> !(desc_valid && fifo_count == 3'd4 && !fifo_pop));
   assert property (@(posedge clk) disable iff (!rst_n) reset_seen |-> !(drain_valid && fifo_count == 3'd0));
 
+  // round_3 is decoded from the head a cycle ahead of the drain, so a descriptor queued into an empty fifo
+  // can be drained two cycles after its push at the earliest
+  assert property (@(posedge clk) disable iff (!rst_n) reset_seen && desc_valid && fifo_count == 3'd0 |=> !drain_valid);
+
   // drain position
   logic [POSITION_BITS-1:0] position;
   logic                     first_0;

@@ -267,12 +267,15 @@ module post_break_tb;
 
   // scan shift clocks every descriptor entry, so the head turns from act to pcm within each group. The
   // queue is pushed at the first drain cycle of each group and the packer never pops it, while a descriptor
-  // pushed with each last drain cycle keeps the fifo at one
+  // pushed with each last drain cycle keeps the fifo at one. The drains start two cycles after the first push,
+  // so that the descriptor rules hold
   task automatic drain_under_scan(int groups);
     @(negedge clk);
     scan_en = 1'b1;
     set_descriptor(ACT, 0, 0, groups);
     desc_valid = 1'b1;
+    @(negedge clk);
+    desc_valid = 1'b0;
     for (int cycle = 0; cycle < groups * CHAIN; cycle++) begin
       @(negedge clk);
       drain_valid = 1'b1;
@@ -349,6 +352,9 @@ module post_break_tb;
         drain_valid = 1'b1;
         @(negedge clk);
         drain_valid = 1'b0;
+      end else if (mode == "early_drain") begin
+        // a layer of one group, whose drain starts in the cycle after its descriptor is queued
+        run_layer(ACT, 0, 1);
       end else if (mode == "queue_overflow") begin
         drain_under_scan(5);
       end else begin
