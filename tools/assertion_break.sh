@@ -48,7 +48,8 @@ runs=(
   "post-control post +mode=control pass"
   "post-descriptor-overflow post +mode=descriptor_overflow 1"
   "post-drain-empty post +mode=drain_empty 2"
-  "post-queue-overflow post +mode=queue_overflow 3"
+  "post-early-drain post +mode=early_drain 3"
+  "post-queue-overflow post +mode=queue_overflow 4"
   "post-before-reset post +mode=before_reset early"
 )
 
