@@ -218,6 +218,10 @@ module ncd_post #(
     round_3 <= (shift_s[2] == 5'd0) ? 31'd0 : (31'd1 << (shift_s[2] - 5'd1));
   end
 
+  // the word in stage 1 adds the constant decoded at this edge from the shift of the head a cycle before its
+  // drain, so a layer with another shift must not drain right behind the previous layer
+  assert property (@(posedge clk) disable iff (!rst_n) reset_seen && valid_s[1] |-> shift_s[2] == shift_s[1]);
+
   for (genvar k = 0; k < 4; k++) begin : gen_requant
     ncd_requant u_requant (
       .clk        (datapath_clk),

@@ -353,8 +353,26 @@ module post_break_tb;
         @(negedge clk);
         drain_valid = 1'b0;
       end else if (mode == "early_drain") begin
-        // a layer of one group, whose drain starts in the cycle after its descriptor is queued
-        run_layer(ACT, 0, 1);
+        // a layer of one group, whose drain starts in the cycle after its descriptor is queued. A full layer
+        // goes first, so the stale head ahead of that drain has the same shift
+        run_layer(ACT, 0, 4);
+        run_layer(ACT, 1, 1);
+      end else if (mode == "layer_shift") begin
+        // two act layers of two groups, the second with another shift, queued ahead and drained with no gap
+        for (int group = 0; group < 4; group++) begin
+          @(negedge clk);
+          set_descriptor(ACT, group / 2, group % 2, 2);
+          desc_shift = (group < 2) ? 5'd0 : 5'd3;
+          desc_valid = 1'b1;
+        end
+        @(negedge clk);
+        desc_valid = 1'b0;
+        for (int cycle = 0; cycle < 4 * CHAIN; cycle++) begin
+          @(negedge clk);
+          drain_valid = 1'b1;
+        end
+        @(negedge clk);
+        clear_inputs();
       end else if (mode == "queue_overflow") begin
         drain_under_scan(5);
       end else begin
