@@ -49,7 +49,8 @@ runs=(
   "post-descriptor-overflow post +mode=descriptor_overflow 1"
   "post-drain-empty post +mode=drain_empty 2"
   "post-early-drain post +mode=early_drain 3"
-  "post-queue-overflow post +mode=queue_overflow 4"
+  "post-layer-shift post +mode=layer_shift 4"
+  "post-queue-overflow post +mode=queue_overflow 5"
   "post-before-reset post +mode=before_reset early"
 )
 
