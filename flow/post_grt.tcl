@@ -11,7 +11,12 @@ report_design_area
 # tree cells that the repairs' legalization put beside their driver move off again; their nets are routed
 # anew with the rest, and the guides written once more for the detailed router
 clock_spacing_legalized 10
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
+source $::env(PROJECT_DIR)/flow/congestion_relief.tcl
+file delete -force $::env(REPORTS_DIR)/congestion_final.txt
+set overflow [congestion_route $::env(REPORTS_DIR)/congestion_post_recover_power.rpt]
+
+# edges over capacity
+congestion_relief $::env(REPORTS_DIR)/congestion_post_recover_power.rpt $overflow 40 3
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

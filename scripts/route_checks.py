@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Landing checks on the routed layout: no unrouted net, and no router DRC violation, setup or hold miss,
-or check_setup item that the pending list does not name."""
+"""Landing checks on the routed layout: no unrouted net, and no global-route overflow, router DRC violation,
+setup or hold miss, or check_setup item that the pending list does not name."""
 import json
 import pathlib
 import re
@@ -60,6 +60,15 @@ if not drc_report.exists():
 drc = len(re.findall(r"^violation type", drc_report.read_text(), re.M))
 figures["router_drc"] = drc
 
+# edges over their adjusted capacity after the last global route, as the flow's congestion relief writes them
+congestion_file = reports / "congestion_final.txt"
+if not congestion_file.exists():
+    sys.exit(f"route checks: no global-route overflow figure at {congestion_file}")
+congestion = dict(line.split() for line in congestion_file.read_text().splitlines() if line.strip())
+if "edges_over_capacity" not in congestion:
+    sys.exit(f"route checks: no edges_over_capacity line in {congestion_file}")
+figures["grt_overflow_edges"] = int(congestion["edges_over_capacity"])
+
 failures = []
 if figures["unrouted_nets"] > 0:
     failures.append(f"{int(figures['unrouted_nets'])} unrouted nets")
@@ -69,6 +78,8 @@ if figures["setup_wns_ps"] < 0 and "flow_setup_slack" not in pending:
     failures.append(f"setup WNS {figures['setup_wns_ps']:.1f} ps")
 if figures["hold_wns_ps"] < 0 and "flow_hold_slack" not in pending:
     failures.append(f"hold WNS {figures['hold_wns_ps']:.1f} ps")
+if figures["grt_overflow_edges"] > 0 and "flow_grt_overflow" not in pending:
+    failures.append(f"{figures['grt_overflow_edges']} gcell edges over capacity at global route")
 if setup_items:
     failures.append(f"{len(setup_items)} check_setup items, first: {setup_items[0]}")
 
