@@ -694,6 +694,9 @@ The pair registers stay at the band edge below each channel, held there by their
 The band edges below the channels get soft blockages, 8 um deep and 6 um wider than the channel on each side, so that the placer leaves room for the pair registers and the trunk buffers.
 The rows have no central channel, because the backs of the two middle macros of each row abut at its centre.
 
+The channel mouths and the band edges under the M6 straps are the crowded places of global routing.
+The router ends its congestion rounds once every gcell edge over its adjusted capacity has a free track, which left 17 such edges in run r41, so after its last route the flow moves the smallest cells out of the routing cells of each such edge, in rounds, until none is left, and detailed routing starts with none (runs r42 to r63).
+
 Pins
 ^^^^
 
@@ -862,5 +865,5 @@ Sign-off
 
 ``signoff/ncd.toml`` includes the locked ``signoff/ncd.limits.toml``, and the fixed outline above is ready to join the limits.
 The design is signed off when one ``make signoff`` run from a clean checkout gives SIGNOFF PASS and the project's own scripts pass.
-Those scripts check what the ``signoff`` command does not: utilization and outline, pin sides, macro orientation and keep-outs, chain lengths, the SLVT share (25% of instances at most), the trunk layer report, the qualification derates, scan shift through every chain, the four-state reset check and equivalence of the last netlist.
+Those scripts check what the ``signoff`` command does not: global-route overflow, utilization and outline, pin sides, macro orientation and keep-outs, chain lengths, the SLVT share (25% of instances at most), the trunk layer report, the qualification derates, scan shift through every chain, the four-state reset check and equivalence of the last netlist.
 Until then each miss stands in ``signoff/pending`` with its figure.

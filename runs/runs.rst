@@ -8,7 +8,7 @@ Area is the design area that the flow reports (cells, taps and macros), with its
 A record of each run that decided something is beside this table.
 From r24 on, slack and overflow are those that the global-route stage reports after its repairs (``flow/post_grt.tcl``), and r24 to r29 are recorded in ``r24-r29-repair-growth.rst``.
 r27, r30 and r31 have the same final netlist (equal checksums).
-r32 to r38 are recorded in ``r32-r38-westmost-channel.rst`` and r39 to r41 in ``r39-r41-release.rst``; for r32 to r34, whose databases were not kept, slack is that after the routed ECO.
+r32 to r38 are recorded in ``r32-r38-westmost-channel.rst``, r39 to r41 in ``r39-r41-release.rst``, r42 to r62 in ``r42-r63-overflow.rst`` and r63 in ``r63-release.rst``; r43 with seeds 2 and 3, r44 to r53, and the seed runs of r54 to r62 were not taken past routing, and their slack is the global-route stage's; for r32 to r34, whose databases were not kept, slack is that after the routed ECO.
 
 .. list-table::
    :header-rows: 1
@@ -346,3 +346,138 @@ r32 to r38 are recorded in ``r32-r38-westmost-channel.rst`` and r39 to r41 in ``
      - 17
      - 0
      - 66% after placement, 67% after routing
+   * - r42
+     - 353e51d, rebuild of release 1.1
+     - final
+     - +13.1
+     - 0
+     - 7.5
+     - 17
+     - 0
+     - 67% after placement, 67% after routing
+   * - r43
+     - 353e51d, placement aims routing demand at 0.9 of capacity (seeds 1, 2, 3)
+     - final (seed 1), routing
+     - +17.2, +9.4, +15.1
+     - 0
+     - 7.2, 4.7, 5.3
+     - 9, 24, 31
+     - 0
+     - 67% to 68% after routing
+   * - r44
+     - e76a79a with congestion relief rounds, first form
+     - routing
+     - +13.1
+     - 0
+     - 7.5
+     - 2
+     - 0
+     - 67% after placement, 67% after routing
+   * - r45
+     - the same, rounds that gain nothing reach and move further
+     - routing
+     - +13.1
+     - 0
+     - 7.5
+     - 1
+     - 0
+     - 67% after placement, 67% after routing
+   * - r46
+     - r45, every cell of an edge's nets pulled toward its net
+     - routing
+     - +13.1
+     - 0
+     - 7.5
+     - 2
+     - 0
+     - 67% after placement, 67% after routing
+   * - r47
+     - r45, drivers pulled at edges that stay
+     - routing
+     - +13.1
+     - 0
+     - 7.5
+     - 1
+     - 0
+     - 67% after placement, 67% after routing
+   * - r48
+     - r47, more cells per edge on a stall, 30 rounds
+     - routing
+     - +13.1
+     - 0
+     - 7.5
+     - 1
+     - 0
+     - 67% after placement, 67% after routing
+   * - r49
+     - r48, M7 straps clear of the weight channels
+     - routing
+     - +7.5
+     - 0
+     - 5.2
+     - 2 (11 before the rounds)
+     - 0
+     - 67% after placement, 67% after routing
+   * - r50
+     - r48, westmost channel 2.16 um wider
+     - routing
+     - -11.2
+     - not read
+     - 6.2
+     - 1 (32 before the rounds)
+     - 0
+     - 68% after routing
+   * - r51
+     - r48, full global route and second relief
+     - routing
+     - +5.1
+     - 0
+     - 6.9
+     - 1
+     - 0
+     - 67% after placement, 67% after routing
+   * - r52, r53
+     - r48 with placement seeds 2 and 3
+     - routing
+     - +19.3, -7.6
+     - 0, not read
+     - 7.3, 5.2
+     - 2, 1
+     - 0
+     - 67% after placement, 67% after routing
+   * - r54 to r56
+     - rounds as trials taken back when worse (seeds 1, 2, 3)
+     - final (r54), routing
+     - +13.1, +19.3, -7.6
+     - 0, 0, not read
+     - 7.5, 7.3, 5.2
+     - 0, 0, 3
+     - 0
+     - 67% after placement, 67% after routing
+   * - r57 to r59
+     - r54 with cells and reach cycled on a stall (seeds 1, 2, 3)
+     - final (r57), routing
+     - +13.1, +19.3, -7.6
+     - 0, 0, not read
+     - 7.5, 7.3, 5.2
+     - 0, 0, 3
+     - 0
+     - 67% after placement, 67% after routing
+   * - r60 to r62
+     - 7d0eb33, rounds walk on and end at the best (seeds 1, 2, 3)
+     - final (r60), routing
+     - +13.1, +19.3, -7.6
+     - 0, 0, not read
+     - 7.5, 7.3, 5.2
+     - 0, 0, 0
+     - 0
+     - 67% after placement, 67% after routing
+   * - r63
+     - 7d0eb33 (release 1.2), clean checkout, ``make signoff``
+     - final and sign-off (``r63-release.rst``)
+     - +13.1
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 67% after placement, 67% after routing
