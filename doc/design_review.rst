@@ -49,7 +49,7 @@ The testbench runs are those of the specification, section Verification.
      - Medium
      - In scan shift, a value shifted through a reset synchronizer or a flush request from another domain resets flops in mid-shift.
      - With ``test_mode`` at 1, every synchronized reset and flush handshake is replaced by its primary reset pin. The ``shift`` mode holds ``test_mode`` at 1.
-     - Scan shift simulation through every chain of the routed netlist (all 72 chains of the release layout r41 shift exactly, as did those of r27, r30 and r31)
+     - Scan shift simulation through every chain of the routed netlist (all 72 chains of the release layout r63 shift exactly, as did those of r27, r30, r31 and r41)
    * - R8
      - Medium
      - A weight row, layer entry or scale written while decoding runs either blocks the ring's request FIFO, since the ring has no ready, or lets the sequencer read a half-written layer entry.
@@ -64,12 +64,12 @@ The testbench runs are those of the specification, section Verification.
      - High
      - A north-row macro in R0 has its clock pin on the core edge, about 86 um from the nearest row, and the wire alone gives about 80 ps of slew against 45 ps.
      - North-row and top-tier macros are mirrored (MX and R180) so that clock and address pins face the band or a street.
-     - Floorplan check of macro orientation, and the electrical and clocks checks at SS after the clock tree (both pass on the release layout r41; worst clock-pin slew 27.1 ps)
+     - Floorplan check of macro orientation, and the electrical and clocks checks at SS after the clock tree (both pass on the release layout r63; worst clock-pin slew 27.3 ps)
    * - R11
      - Medium
      - The frame ready output was budgeted against the full insertion delay of about 360 ps and found about 90 ps short.
      - None needed. The port budgets count from the mean clock arrival at the registers, so the insertion delay cancels, and port registers are kept within the clock check's window of that mean.
-     - Sign-off timing in both modes, with the port skew check (slack and clocks pass on the release layout r41; ``core_clk`` port registers within 17.3 ps of the mean arrival, window 34.5 ps, with no scan chain ending on the late-clocked staging registers)
+     - Sign-off timing in both modes, with the port skew check (slack and clocks pass on the release layout r63; ``core_clk`` port registers within 17.3 ps of the mean arrival, window 34.5 ps, with no scan chain ending on the late-clocked staging registers)
    * - R12
      - Medium
      - 850,000 cycles per 40-million-MAC frame is 47.1 MACs a cycle, below 48, and a frame average does not bound every 50,000-cycle window.
@@ -120,7 +120,7 @@ The testbench runs are those of the specification, section Verification.
      - Medium
      - Scan chains stitched by location before the clock tree crossed between its leaves 16,167 times, and hold repair put 16,000 buffers on those shift paths (run r23).
      - After the tree, each chain visits the flops of one leaf net in a row, keeping its ends by the south scan pins (about 1,600 crossings, 1,310 hold buffers on shift paths in r27).
-     - Scan shift simulation of all 72 chains and the sign-off slack check in ``shift`` mode (both pass on r27, r31 and the release layout r41; 1,822 crossings and 1,382 hold buffers on shift paths in r41)
+     - Scan shift simulation of all 72 chains and the sign-off slack check in ``shift`` mode (both pass on r27, r31, r41 and the release layout r63; 1,822 crossings and 1,382 hold buffers on shift paths in r41, and the same hold buffers in r63)
 
 V1 to V4 were found by tests and layout runs after the specification reviews.
 

@@ -2,18 +2,18 @@ Hedonist-NCD integration notes
 ==============================
 
 ``ncd`` is one flat hard block with top module ``ncd`` on ASAP7, a die of 511.56 x 341.82 um with its origin at the lower left corner.
-It holds 41 SRAM macros and, in layout run r41, 207,642 placed standard cells after the clock tree and timing repair, taps and fill not counted.
+It holds 41 SRAM macros and, in layout run r63, 207,642 placed standard cells after the clock tree and timing repair, taps and fill not counted.
 It takes three asynchronous clocks and one reset per clock, and it meets 1.45 GHz on ``core_clk`` at the slow corner with the 15-year aging derates.
 Signals use M1 to M7, and M8 and M9 carry only the supply straps, which are the block's supply pins.
 What the ports do is given in the interface specification, and the port budgets, the floorplan and the power grid in the specification.
-The timing, clock, drop and power figures below come from the whole sign-off run r41 of release 1.1, which passed, and the pin places in the table that names r27 from release 1.0's layout, unless another run is named.
+The timing, clock, drop and power figures below come from the whole sign-off run r63 of release 1.2, which passed, unless another run is named.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every view from the final routed database of one layout into ``build/handoff``, and reads each back in the tool that takes it.
-The delivered views are those of release 1.1 (commit 47ca151, tag v1.1, layout run r41), built by ``make handoff`` on a build of the same commit whose final netlist equals r41's (same checksum).
-The figures below name the run that made them: the views, the Liberty comparison and the clock trunks are of r41, and tables that name r27 are those of release 1.0's layout and were not made again for r41.
+The delivered views are those of release 1.2 (commit 7d0eb33, tag v1.2, layout run r63), built by ``make handoff`` on the release build r63 itself.
+The figures below name the run that made them: the views, the Liberty comparison, the timing summary, the clock trunks and the pin places are of r63, and figures that name r41 were not made again for r63.
 
 .. list-table::
    :header-rows: 1
@@ -47,11 +47,11 @@ One session times a wrapper that holds the model, the other the logic netlist wi
 Both read the block's constraints with the same cell derates (1.113 late and 0.9215 early) and the same port driving cell and loads, with every port delay on the clock at the port, because the wrapper has no register inside the block to refer to.
 The memory-load multicycle paths are left out, since they name cells inside the block and no port path passes them.
 The reset pins are compared as recovery checks against their own clocks.
-The model holds the block's clock insertion delay inside its checks, so under the block's own 2 ns reset bound, which ignores clock latency, the models read 108 to 314 ps optimistic at SS in a separate timer run.
+The model holds the block's clock insertion delay inside its checks, so under the block's own 2 ns reset bound, which ignores clock latency, the models read 108 to 314 ps optimistic at SS in a separate timer run on r41.
 The check fails when a session fails, when a port has a figure in one view only or in neither, or when the model is optimistic by more than 2 ps (a quarter of the 8 ps hold uncertainty, so that the chip's own uncertainty still covers it) or pessimistic by more than 10 ps (1.5% of the ``core_clk`` period) on any port.
 Nine ports have no figure in either view (``test_mode``, held at 0, and ``s_axis_tdata[63:56]``, which nothing reads), and the reset pins have no hold check.
 
-On layout r41, the delivered one, the differences were as follows, given as flat slack minus model slack, so that a positive figure means the model is pessimistic.
+On layout r63, the delivered one, the differences were as follows, given as flat slack minus model slack, so that a positive figure means the model is pessimistic.
 
 .. list-table::
    :header-rows: 1
@@ -63,39 +63,39 @@ On layout r41, the delivered one, the differences were as follows, given as flat
      - FF (ps)
    * - Clock to output, max
      - 163
-     - +1.62 (``m_axis_tvalid``) to +6.55 (``scan_out[35]``)
-     - +1.38 (``m_axis_tvalid``) to +6.23 (``scan_out[44]``)
+     - +1.66 (``m_axis_tlast``) to +6.59 (``scan_out[35]``)
+     - +1.44 (``m_axis_tvalid``) to +6.38 (``scan_out[47]``)
    * - Clock to output, min
      - 163
-     - +0.40 (``m_axis_tvalid``) to +3.08 (``scan_out[47]``)
-     - +0.41 (``m_axis_tvalid``) to +3.02 (``scan_out[44]``)
+     - +0.45 (``m_axis_tvalid``) to +3.13 (``scan_out[47]``)
+     - +0.45 (``m_axis_tlast``) to +3.06 (``scan_out[47]``)
    * - Input setup
      - 153
-     - -0.13 (``ring_in_data[7]``) to +0.69 (``scan_in[31]``)
-     - -0.30 (``scan_en``) to +0.50 (``scan_in[31]``)
+     - -0.13 (``ring_in_data[7]``) to +0.70 (``scan_in[31]``)
+     - -0.29 (``scan_en``) to +0.50 (``scan_in[70]``)
    * - Input hold
      - 150
-     - -0.51 (``scan_in[31]``) to +0.49 (``ring_in_data[13]``)
+     - -0.52 (``scan_in[70]``) to +0.47 (``ring_in_data[9]``)
      - -0.42 (``scan_in[31]``) to +0.23 (``ring_in_data[3]``)
 
 The output arcs are pessimistic at every port, as expected, because the chip's cell derate also acts on the wire inside each arc, which the flat timing derates by 1.05 late and 0.95 early.
-The largest optimism, 0.51 ps on the hold check of ``scan_in[31]`` at SS (0.99 ps on ``scan_in[70]`` in the trial layout r36), has not been traced to its cause.
+The largest optimism, 0.52 ps on the hold check of ``scan_in[70]`` at SS (0.51 ps on ``scan_in[31]`` in r41, 0.99 ps on ``scan_in[70]`` in the trial layout r36), has not been traced to its cause.
 The report (``model_check.txt`` in the comparison folder) also gives these figures by port group.
 The chip must therefore apply the qualification derates to the block's models itself, and time the reset pins as recovery checks against their clocks.
 Every figure that rests on macro timing is an estimate, because the kit's macros have typical-only views (see the section Estimates).
 
-The views of r41 read back as follows.
+The views of r63 read back as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - View
-     - Read-back on r41
+     - Read-back on r63
    * - GDS
      - Opens with top cell ``ncd`` and 154 cells, and draws all 18 checked layers (M1 to M9 and V0 to V8). Its extent is the die, 511.56 x 341.82 um. The writer also puts the 26 placement-region outlines of the floorplan on layer 31/0, which the kit's layer table does not name, all inside the die since release 1.1. That layer must be left out of the chip's merge.
    * - Netlist
-     - Links to the cell and macro abstracts with 512,221 instances, 304,538 of them fill, tap or decap, with VDD and VSS on each
+     - Links to the cell and macro abstracts with 512,210 instances, 304,527 of them fill, tap or decap, with VDD and VSS on each
    * - LEF and Liberty
      - Link together as one instance in a wrapper, 511.56 x 341.82 um, with 328 signal pins on the edges (84 on M4, 108 on M5, 60 on M6, 76 on M7) and VDD and VSS on M8 and M9
    * - Liberty, SS and FF
@@ -107,9 +107,9 @@ The views of r41 read back as follows.
 
 Two reports go with the views.
 The derated timing summary (``make timing-summary``) gives setup and hold slack by mode, corner and path group with the five worst endpoints of each group.
-On r41, with the sign-off parasitics, it agrees with the sign-off slack check to within 0.12 ps in setup at SS and TT and in hold at TT, and reads 0.9 ps worse in setup and 1.0 ps worse in hold at FF and 1.75 ps better in hold at SS; these differences have not been traced (on r27 it agreed within 0.13 ps but for 0.97 ps in setup at FF).
+On r63, with the sign-off parasitics, it agrees with the sign-off slack check to within 0.16 ps in setup at SS and TT and in hold at TT, and reads 0.6 ps better in hold at SS and 1.3 ps better in setup and 1.2 ps better in hold at FF; these differences have not been traced (on r41 it read 0.9 and 1.0 ps worse at FF and 1.75 ps better in hold at SS).
 The clock trunk report lists each clock net above the last buffer-to-register level with its wire by layer and its share on M6 and M7, pin access left out.
-On r41 all 1,304 trunk nets have their wire on M6 and M7 alone (29,993 um), the chains of five buffers that delay the staging registers' clocks included.
+On r63 all 1,304 trunk nets have their wire on M6 and M7 alone (30,001 um), the chains of five buffers that delay the staging registers' clocks included.
 
 Pins
 ----
@@ -127,7 +127,7 @@ A pin shape reaches 0.084 um into the die and is 0.024 um wide on M4 and M5, and
      - Ports
      - Edge
      - Region, um
-     - Place in r27, um
+     - Place in r63, um
      - Layers
    * - Core clock and reset
      - ``core_clk``, ``core_rst_n``
@@ -191,7 +191,7 @@ The clock slew limit of 45 ps starts at the port, so the chip must drive each cl
      - ``func``
      - ``shift``
      - Domain
-     - Mean arrival at the port registers, SS, TT, FF (r41)
+     - Mean arrival at the port registers, SS, TT, FF (r63)
    * - ``core_clk``
      - West, y 127.88, M4
      - 689 ps
@@ -212,9 +212,9 @@ The clock slew limit of 45 ps starts at the port, so the chip must drive each cl
      - 100, 77, 66 ps
 
 Setup uncertainty is 20 ps and hold uncertainty 8 ps on every clock.
-In r41 the worst clock pin slew is 27.1 ps at TT, and the port registers of ``core_clk`` lie within 17.3 ps of their mean arrival at SS (331, 259 and 221 ps at SS, TT and FF).
+In r63 the worst clock pin slew is 27.3 ps at TT, and the port registers of ``core_clk`` lie within 17.3 ps of their mean arrival at SS (331, 259 and 221 ps at SS, TT and FF).
 The skew is 120 ps, because the 544 weight and 272 codebook staging registers are clocked about 80 ps (SS) late on purpose, through five buffers after each word's clock gate, for the hold of their two-cycle paths to the macros; no scan chain begins or ends on one, so no port register is among them.
-The worst setup slack of r41 is +17.9 ps at SS, +121.2 ps at TT and +175.3 ps at FF in ``func``, and the worst hold slack +6.3 ps at FF, +11.9 ps at TT and +23.2 ps at SS in both modes.
+The worst setup slack of r63 is +18.8 ps at SS, +121.0 ps at TT and +173.5 ps at FF in ``func``, and the worst hold slack +3.6 ps at FF, +10.4 ps at TT and +21.9 ps at SS in both modes.
 Paths from or to a macro are estimates (see the section Estimates).
 
 Resets
@@ -301,7 +301,7 @@ It is ``build/flow/results/asap7/ncd/base/scan_chains.json``, written by the lay
 
    * - Chains
      - Clock
-     - Flops in r41
+     - Flops in r63
    * - 0 to 67
      - ``core_clk``
      - 439 or 440 each
@@ -313,13 +313,13 @@ It is ``build/flow/results/asap7/ncd/base/scan_chains.json``, written by the lay
      - 131 each
 
 No chain holds more than 450 flops.
-In r41, 14 of the 72 chains pass an odd number of inversions, so their data come out inverted, and the pattern source must take each chain's inversions from the chain record.
+In r63, as in r41, 14 of the 72 chains pass an odd number of inversions, so their data come out inverted, and the pattern source must take each chain's inversions from the chain record.
 The 90 flops of the reset and pointer synchronizers are not scanned, because the kit has no scan flop with an asynchronous reset.
 
 Shift runs with ``test_mode`` = 1, ``scan_en`` = 1, all three resets held high and every clock port at 100 MHz.
 In ``shift`` every port, the scan ports included, is timed with 3 ns outside the block of the 10 ns period, each scan port against the clock of its chain and the other ports against ``core_clk``.
 ``func`` is timed with ``scan_en`` and ``test_mode`` at 0, so capture with ``test_mode`` at 1 is in neither sign-off mode and its timing is unchecked.
-Every chain of r41 shifts exactly in a gate-level simulation of the routed netlist.
+Every chain of r63 shifts exactly in a gate-level simulation of the routed netlist.
 
 Power
 -----
@@ -357,7 +357,7 @@ A bump array with a larger pitch, or bumps away from these places, invalidates t
 
    * - Rail
      - Limit
-     - Static drop in r41, estimated
+     - Static drop in r63, estimated
      - Left to the limit
    * - VDD
      - 3% (21 mV of the 0.7 V that the analysis uses)
@@ -365,11 +365,11 @@ A bump array with a larger pitch, or bumps away from these places, invalidates t
      - 0.39% (2.8 mV)
    * - VSS
      - 3% (21 mV)
-     - 2.49% (17.4 mV), at a logic cell at (377.89, 212.22)
+     - 2.49% (17.4 mV), at a macro clock buffer at (377.89, 212.22)
      - 0.51% (3.6 mV)
 
 The drop in the package, the bumps and the chip's own metal above the block adds to the block's and belongs to the chip's budget (specification, section Power grid).
-In r41 the block draws an estimated 426.9 mW in the workload run at TT, of which 367.5 mW is the macros'.
+In r63 the block draws an estimated 426.9 mW in the workload run at TT, of which 367.5 mW is the macros'.
 The drop and power figures are estimates because they rest on the macros' typical views and specified power (see the section Estimates).
 
 Halos and keep-outs
@@ -392,9 +392,9 @@ The following figures rest on estimates and should be read as such.
    * - Estimate
      - Figures that rest on it
    * - The macros have typical-only timing views, used at every corner with a further 10% derate (1.224 late, 0.829 early)
-     - Every path from or to a macro (11,014 endpoints, worst setup +33.4 ps at SS and worst hold +8.9 ps at FF in the derated timing summary of r41), the macros' minimum period, and the macro arcs inside the Liberty models
+     - Every path from or to a macro (11,014 endpoints, worst setup +33.0 ps at SS and worst hold +8.8 ps at FF in the derated timing summary of r63), the macros' minimum period, and the macro arcs inside the Liberty models
    * - The macros' power is what their typical views and the specified figures (6, 4, 2 and 1 mW by size) give
-     - The block's power (426.9 mW in r41, 367.5 mW of it the macros') and both static drop figures
+     - The block's power (426.9 mW in r63, 367.5 mW of it the macros') and both static drop figures
    * - The kit's extraction rules hold one model
      - The SS, TT and FF parasitics are the same, so wire spread between corners is not modelled
    * - The standard-cell activity comes from a simulation without cell delays

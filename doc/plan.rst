@@ -59,7 +59,7 @@ The throughput target needs at least 48 MACs a cycle, which the reference networ
 If the first synthesis is far from the planned size at 64 lanes, the size plan is corrected here and the lane count stays.
 
 The planned budget was 67,000 synthesized cells and 80,000 placed, with 13,000 for the clock tree and all repair.
-The measured counts below replace it; they come from ``make census`` on run r41, the flow of commit 47ca151 on the frozen RTL of commit e3980c1.
+The measured counts below replace it; they come from ``make census`` on run r41, the flow of commit 47ca151 on the frozen RTL of commit e3980c1, and run r60, the flow of release 1.2, gives the same counts at every stage, because its congestion relief only moves cells.
 Unnamed synthesized cells are counted with the unit of the registers that they feed.
 
 .. list-table::
