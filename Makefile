@@ -2,6 +2,7 @@ PROJECT_DIR := $(CURDIR)
 BUILD_DIR := $(CURDIR)/build
 
 include tools/tools.mk
+include tools/reset_proof.mk
 
 .DEFAULT_GOAL := all
 
@@ -63,7 +64,7 @@ early: $(LAYOUT_RESULTS)/3_place.def
 check-floorplan: $(LAYOUT_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py $(LAYOUT_RESULTS)/3_place.def --config flow/config.mk --chains $(LAYOUT_RESULTS)/scan_chains.json
 
-ci: model-test bench reset-x
+ci: model-test bench reset-x reset-proof
 	$(MAKE) route
 	$(MAKE) eco-once
 	mkdir -p $(BUILD_DIR)/equiv
