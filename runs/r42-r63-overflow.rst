@@ -157,4 +157,5 @@ Result
 
 The relief moves cells and adds none, so the census by stage and kind is r41's.
 The sign-off figures of the release build r63 are in ``r63-release.rst``.
-Nothing here shows that the relief reaches zero on every placement: it did on the three seeds tried.
+After the release, r60's flow was placed with seeds 4 and 5 as well (r64 and r65, not taken past routing): seed 4 came to the rounds with 7 edges and ended with none after 15 rounds, and seed 5, the worst draw so far (113 edges after the stage's first route, 89 before the rounds, setup -15.5 ps at global route), ended with none only in round 39 of 40.
+Nothing here shows that the relief reaches zero on every placement: it did on the five seeds tried, the last with one round to spare.

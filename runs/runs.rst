@@ -8,7 +8,7 @@ Area is the design area that the flow reports (cells, taps and macros), with its
 A record of each run that decided something is beside this table.
 From r24 on, slack and overflow are those that the global-route stage reports after its repairs (``flow/post_grt.tcl``), and r24 to r29 are recorded in ``r24-r29-repair-growth.rst``.
 r27, r30 and r31 have the same final netlist (equal checksums).
-r32 to r38 are recorded in ``r32-r38-westmost-channel.rst``, r39 to r41 in ``r39-r41-release.rst``, r42 to r62 in ``r42-r63-overflow.rst`` and r63 in ``r63-release.rst``; r43 with seeds 2 and 3, r44 to r53, and the seed runs of r54 to r62 were not taken past routing, and their slack is the global-route stage's; for r32 to r34, whose databases were not kept, slack is that after the routed ECO.
+r32 to r38 are recorded in ``r32-r38-westmost-channel.rst``, r39 to r41 in ``r39-r41-release.rst``, r42 to r62 in ``r42-r63-overflow.rst`` and r63 in ``r63-release.rst``, with r64 and r65 in the first; r43 with seeds 2 and 3, r44 to r53, the seed runs of r54 to r62, and r64 and r65 were not taken past routing, and their slack is the global-route stage's; for r32 to r34, whose databases were not kept, slack is that after the routed ECO.
 
 .. list-table::
    :header-rows: 1
@@ -479,5 +479,14 @@ r32 to r38 are recorded in ``r32-r38-westmost-channel.rst``, r39 to r41 in ``r39
      - 0
      - 7.5
      - 0
+     - 0
+     - 67% after placement, 67% after routing
+   * - r64, r65
+     - 7d0eb33 with placement seeds 4 and 5
+     - routing
+     - +23.8, -15.5
+     - 0, not read
+     - 7.9, 6.4
+     - 0 after 15 rounds, 0 after 39
      - 0
      - 67% after placement, 67% after routing
