@@ -32,10 +32,22 @@ floorplan place cts route: $(LAYOUT_RESULTS)/1_2_yosys.v
 	python3 scripts/stage_stamp.py $(LAYOUT_RESULTS)
 	$(LAYOUT_MAKE) $(LAYOUT_SKIP_SYNTH) $@
 
+# the kit's KLayout technology turns the DEF's regions and placement blockages into shapes on layers that
+# its layer map does not name, and the merge gave them a number of its own (31/0 for the floorplan's regions),
+# so the GDS merge reads the DEF with a copy that has both switched off
+LAYOUT_GDS_TECH = $(BUILD_DIR)/flow/asap7_gds.lyt
+$(LAYOUT_GDS_TECH): $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt FORCE
+	@mkdir -p $(dir $@)
+	sed -e 's|<produce-regions>true<|<produce-regions>false<|' \
+		-e 's|<produce-placement-blockages>true<|<produce-placement-blockages>false<|' $< > $@.new
+	@grep -q '<produce-regions>false<' $@.new && grep -q '<produce-placement-blockages>false<' $@.new \
+		|| { rm -f $@.new; echo "final: $< has no region or placement blockage switch to turn off"; exit 1; }
+	cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
 # the routed-timing ECO runs once on each routed database, then fill and GDS
-final: route
+final: route $(LAYOUT_GDS_TECH)
 	$(MAKE) eco-once
-	$(LAYOUT_MAKE) $(LAYOUT_SKIP_SYNTH) finish
+	$(LAYOUT_MAKE) $(LAYOUT_SKIP_SYNTH) KLAYOUT_TECH_FILE=$(LAYOUT_GDS_TECH) finish
 
 clean-layout:
 	$(LAYOUT_MAKE) clean_floorplan clean_place clean_cts clean_route clean_finish
@@ -80,8 +92,8 @@ $(BUILD_DIR)/route_figures.txt: $(LAYOUT_RESULTS)/5_route.odb
 
 # a layout stage on the saved databases as they are, without checking the netlist first
 STAGE_ONLY ?= finish
-stage-only:
-	$(LAYOUT_MAKE) $(LAYOUT_SKIP_SYNTH) $(STAGE_ONLY)
+stage-only: $(LAYOUT_GDS_TECH)
+	$(LAYOUT_MAKE) $(LAYOUT_SKIP_SYNTH) KLAYOUT_TECH_FILE=$(LAYOUT_GDS_TECH) $(STAGE_ONLY)
 
 # own sign-off scripts on the final layout
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def

@@ -12,7 +12,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the final routed database of one layout into ``build/handoff``, and reads each back in the tool that takes it.
-The delivered views are those of release 1.2 (commit 7d0eb33, tag v1.2, layout run r63), built by ``make handoff`` on the release build r63 itself.
+The delivered views are those of release 1.2 (commit 7d0eb33, layout run r63), built by ``make handoff`` on the release build r63 itself.
 The figures below name the run that made them: the views, the Liberty comparison, the timing summary, the clock trunks and the pin places are of r63, and figures that name r41 were not made again for r63.
 
 .. list-table::
@@ -24,7 +24,7 @@ The figures below name the run that made them: the views, the Liberty comparison
      - How it is made
    * - GDS (``ncd.gds``)
      - Routed layout of the block, merged with the cell layouts, every metal and via layer from M1 to M9
-     - Written by the layout flow at its last stage. The kit's macros have no layout, so their cells are empty in it and must be replaced in the chip's merge.
+     - Written by the layout flow at its last stage. After release 1.2 the flow leaves out the floorplan's placement regions, because the kit's layer table has no layer for them. The kit's macros have no layout, so their cells are empty in it and must be replaced in the chip's merge.
    * - LEF (``ncd.lef``)
      - Abstract of the die with the signal pins on their edges, VDD and VSS as pins on their M8 and M9 straps, and obstructions over the whole die on M1 to M7
      - Written from the final database by the layout tool, with the M8 and M9 obstructions taken out so that the supply straps stay pins
@@ -93,7 +93,7 @@ The views of r63 read back as follows.
    * - View
      - Read-back on r63
    * - GDS
-     - Opens with top cell ``ncd`` and 154 cells, and draws all 18 checked layers (M1 to M9 and V0 to V8). Its extent is the die, 511.56 x 341.82 um. The writer also puts the 26 placement-region outlines of the floorplan on layer 31/0, which the kit's layer table does not name, all inside the die since release 1.1. That layer must be left out of the chip's merge.
+     - Opens with top cell ``ncd`` and 154 cells, and draws all 18 checked layers (M1 to M9 and V0 to V8). Its extent is the die, 511.56 x 341.82 um. The delivered file also holds the 26 placement-region outlines of the floorplan on layer 31/0, inside the die, and so fails the read-back, which accepts only the layers that the kit's layer map and layer properties name. That layer must be left out of the chip's merge. Merged again from the final DEF of r63 by the flow that leaves the regions out, the GDS reads back with 48 layers, each named by the kit, and has the same shape count and extent as the delivered file on every one of them.
    * - Netlist
      - Links to the cell and macro abstracts with 512,210 instances, 304,527 of them fill, tap or decap, with VDD and VSS on each
    * - LEF and Liberty

@@ -1,7 +1,7 @@
 Release 1.0: run r31
 ====================
 
-Release 1.0 is commit f5a52ed, tagged ``v1.0``.
+Release 1.0 is commit f5a52ed.
 Run r31 is ``make signoff THREADS=8 SIGNOFF_JOBS=12`` in a clean checkout of that commit with an empty build folder: synthesis, every layout stage to GDS, the equivalence check of the routed netlist, and then the sign-off command with the release bars side by side with the project's own checks.
 Its final netlist is the same file as those of r27 and r30 (same checksum), which ran the same flow.
 

@@ -1,7 +1,7 @@
 Release 1.1: runs r39 to r41
 ===========================
 
-Release 1.1 is commit 47ca151, tagged ``v1.1``.
+Release 1.1 is commit 47ca151.
 It holds the flow of r36 (``r32-r38-westmost-channel.rst``), in which each staging word's gated clock passes five small buffers ahead of its flops, the rule that keeps clock tree cells and clock gates off the M6 supply straps, and the rule that no scan chain begins or ends on a staging register.
 The RTL is that of e3980c1, with assertions that wait for the first reset of their clock domain, and synthesis gives the same netlist as before.
 
@@ -43,7 +43,7 @@ r41
 
 r41 is ``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_BARS=--record`` in a clean checkout of 47ca151 with an empty build folder, on 15 cores.
 Its final netlist is the same file as that of the trial build of the same flow (same checksum), from which the hand-off views, the Liberty comparison and the layout picture were made.
-The routed netlist proved equivalent to the RTL (eqcheck, exit 0), and every own check passed: four-state reset, floorplan, clock trunks (1,304 nets, 29,993 um, 100.00% on M6 and M7), SLVT share 1.41% and the scan shift of all 72 chains.
+The routed netlist proved equivalent to the RTL (equivalence check, exit 0), and every own check passed: four-state reset, floorplan, clock trunks (1,304 nets, 29,993 um, 100.00% on M6 and M7), SLVT share 1.41% and the scan shift of all 72 chains.
 The sign-off command ran whole with ``--record`` (``signoff run signoff/ncd.toml -j 12 --record``), which wrote the figures to ``runs/signoff.csv``, and passed:
 
 .. code-block:: text

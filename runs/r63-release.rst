@@ -1,14 +1,14 @@
 Release 1.2: run r63
 ====================
 
-Release 1.2 is commit 7d0eb33, tagged ``v1.2``.
+Release 1.2 is commit 7d0eb33.
 It holds release 1.1's flow with the congestion relief rounds after the last global route (``r42-r63-overflow.rst``), two post-processing assertions on the order of descriptors and drains, and the landing check on global-route overflow.
 The RTL is that of e3980c1 with assertions only, and synthesis gives the same netlist as before.
 
 r63 is ``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_BARS=--record`` in a clean checkout of 7d0eb33 with an empty build folder, on 15 cores, beside a CI run of the same commit.
 Its final DEF is byte for byte that of the trial build r60, from which the hand-off views, the Liberty comparison and the layout picture were checked again.
 The global-route stage ended with no gcell edge over its adjusted capacity after 8 relief rounds, and detailed routing with no violation.
-The routed netlist proved equivalent to the RTL (eqcheck, exit 0), and every own check passed: four-state reset, floorplan, clock trunks (1,304 nets, 30,001 um, 100.00% on M6 and M7), SLVT share 1.41% and the scan shift of all 72 chains.
+The routed netlist proved equivalent to the RTL (equivalence check, exit 0), and every own check passed: four-state reset, floorplan, clock trunks (1,304 nets, 30,001 um, 100.00% on M6 and M7), SLVT share 1.41% and the scan shift of all 72 chains.
 The sign-off command ran whole with ``--record``, which wrote the figures to ``runs/signoff.csv``, and passed:
 
 .. code-block:: text

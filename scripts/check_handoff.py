@@ -3,6 +3,7 @@ import argparse
 import re
 import sys
 from pathlib import Path
+from xml.etree import ElementTree
 
 OK_PREFIX = "handoff read ok:"
 
@@ -21,16 +22,46 @@ def layer_map(tech):
     fail(f"{tech} has no layer map")
 
 
+def kit_layers(tech, names):
+    """Layer and datatype pairs that the technology's layer map or its layer properties file names."""
+    known = set(names.values())
+    properties = ElementTree.parse(tech).getroot().findtext("layer-properties_file")
+    if not properties:
+        fail(f"{tech} names no layer properties file")
+    path = Path(tech).parent / properties.strip()
+    if not path.is_file():
+        fail(f"layer properties {path} of {tech} not found")
+    sources = [source.text or "" for source in ElementTree.parse(path).getroot().iter("source")]
+    if not sources:
+        fail(f"{path} names no layers")
+    for source in sources:
+        found = re.fullmatch(r"\s*(\d+)/(\d+)(@\d+)?\s*", source)
+        if not found:
+            fail(f"{path}: layer source '{source}' is not a layer and datatype")
+        known.add((int(found.group(1)), int(found.group(2))))
+    return known
+
+
 def check_gds(args):
     import klayout.db as kdb
 
     names = layer_map(args.tech)
+    known = kit_layers(args.tech, names)
     layout = kdb.Layout()
     layout.read(args.gds)
     tops = [cell.name for cell in layout.top_cells()]
     if tops != [args.top]:
         fail(f"{args.gds} has top cells {tops}, not {args.top}")
     top = layout.top_cell()
+
+    foreign = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) not in known:
+            shapes = sum(1 for _ in top.begin_shapes_rec(index))
+            foreign.append(f"{info.layer}/{info.datatype} ({shapes} shapes)")
+    if foreign:
+        fail(f"{args.gds} has layers that the kit's layer table does not name: {', '.join(foreign)}")
 
     empty = []
     for name in args.layers:
@@ -46,7 +77,7 @@ def check_gds(args):
     drawn = sum(1 for index in layout.layer_indexes() if not top.bbox_per_layer(index).empty())
     print(f"{OK_PREFIX} {Path(args.gds).name} opens with top cell {args.top}, {box.width():.3f} x {box.height():.3f} um,"
           f" {len(args.layers)} checked layers drawn ({args.layers[0]} to {args.layers[-1]}), {drawn} layers in all,"
-          f" {layout.cells()} cells")
+          f" each named in the kit's layer table, {layout.cells()} cells")
 
 
 def groups(text, keyword):
@@ -157,7 +188,7 @@ def main():
 
     gds = commands.add_parser("gds", help="open a GDS in KLayout")
     gds.add_argument("gds")
-    gds.add_argument("--tech", required=True, help="KLayout technology file with the layer map")
+    gds.add_argument("--tech", required=True, help="KLayout technology file, with the kit's layer map and layer properties")
     gds.add_argument("--top", required=True)
     gds.add_argument("--layers", nargs="+", required=True, help="layer names that must hold shapes")
     gds.set_defaults(run=check_gds)

@@ -24,6 +24,8 @@ for name in os.listdir(platform):
                 sizes[master] = (float(found.group(1)), float(found.group(2)))
 
 colours = {"fakeram7_256x256": (70, 110, 200), "fakeram_256x128": (60, 170, 90), "fakeram_256x64": (200, 150, 40), "fakeregfile_64x64": (190, 60, 160)}
+# the state memory uses the weight macro, so it is told apart by instance name, as in the floorplan
+state_colour = (70, 200, 210)
 units, die, cells, pins = 1000.0, None, [], []
 section = None
 with open(def_file) as text:
@@ -40,9 +42,10 @@ with open(def_file) as text:
         elif line.startswith("END COMPONENTS") or line.startswith("END PINS"):
             section = None
         elif section == "components":
-            found = re.match(r"\s*-\s+\S+\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+            found = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
             if found:
-                cells.append((found.group(1), float(found.group(2)) / units, float(found.group(3)) / units, found.group(4)))
+                cells.append((found.group(1), found.group(2), float(found.group(3)) / units, float(found.group(4)) / units,
+                              found.group(5)))
         elif section == "pins":
             found = re.search(r"\+\s+PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
             if found:
@@ -51,13 +54,14 @@ with open(def_file) as text:
 width, height = int(die[0] * scale) + 1, int(die[1] * scale) + 1
 image = np.zeros((height, width, 3), dtype=np.uint8)
 density = np.zeros((height, width))
-for master, x, y, orient in cells:
+for name, master, x, y, orient in cells:
     if master in colours:
         w, h = sizes[master]
         if orient in ("R90", "R270", "MXR90", "MYR90"):
             w, h = h, w
         x0, y0, x1, y1 = int(x * scale), int(y * scale), int((x + w) * scale), int((y + h) * scale)
-        image[height - y1:height - y0, x0:x1] = colours[master]
+        state = master == "fakeram7_256x256" and "state" in name
+        image[height - y1:height - y0, x0:x1] = state_colour if state else colours[master]
         image[height - y1:height - y0, [x0, max(x0, x1 - 1)]] = (20, 20, 20)
         image[[height - y1, height - y0 - 1], x0:x1] = (20, 20, 20)
     elif not master.startswith(("FILLER", "DECAP", "TAPCELL")):
