@@ -8,7 +8,7 @@ include tools/reset_proof.mk
 
 RTL_FILES := $(shell python3 scripts/design_files.py)
 
-.PHONY: census eco eco-once own-checks signoff signoff-command timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
+.PHONY: census bus-census eco eco-once own-checks signoff signoff-command timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
 
 all: final
 
@@ -143,3 +143,22 @@ census:
 	done
 	python3 scripts/cell_census.py $(foreach stage,$(CENSUS_STAGES),$(BUILD_DIR)/census/$(stage).txt) | tee $(BUILD_DIR)/census/census.txt
 	python3 scripts/synth_units.py $(BUILD_DIR)/synth/synth.v | tee $(BUILD_DIR)/census/units.txt
+
+# repeater trees of a routed stage by bus at the slow corner. BUS_CENSUS_SPEF names parasitics to read;
+# without it the routed database is extracted in the same session
+BUS_CENSUS_RESULTS ?= $(LAYOUT_RESULTS)
+BUS_CENSUS_ODB ?= 6_final.odb
+BUS_CENSUS_SDC ?= 6_1_fill.sdc
+BUS_CENSUS_SPEF ?=
+BUS_CENSUS_NETS ?= 0
+bus-census:
+	mkdir -p $(BUILD_DIR)/census
+	rm -f $(BUILD_DIR)/census/bus_nets.txt $(BUILD_DIR)/census/bus_tables.txt
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/bus_census.tcl RUN_LOG_NAME_STEM=bus_census \
+		LOG_DIR=$(BUILD_DIR)/census CORNERS=WC RESULTS_DIR=$(BUS_CENSUS_RESULTS) \
+		STAGE_ODB=$(BUS_CENSUS_ODB) STAGE_SDC=$(BUS_CENSUS_SDC) BUS_CENSUS_SPEF=$(BUS_CENSUS_SPEF) \
+		BUS_CENSUS_EXTRACTED=$(BUILD_DIR)/census/bus_census.spef BUS_CENSUS_NETS=$(BUS_CENSUS_NETS) \
+		BUS_CENSUS_FILE=$(BUILD_DIR)/census/bus_nets.txt > /dev/null \
+		|| { tail -20 $(BUILD_DIR)/census/bus_census.log; echo "bus census: no trees of $(BUS_CENSUS_ODB)"; exit 1; }
+	python3 scripts/bus_census.py $(BUILD_DIR)/census/bus_nets.txt > $(BUILD_DIR)/census/bus_tables.txt
+	cat $(BUILD_DIR)/census/bus_tables.txt
