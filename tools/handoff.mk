@@ -64,14 +64,24 @@ $(HANDOFF_MODEL_SDC): $(PROJECT_DIR)/constraints/ncd.sdc
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@! grep -n set_driving_cell $@ || { rm -f $@; echo "handoff: a driving cell is left in $@"; exit 1; }
 
-# one session a corner, since with both loaded the fast model takes the slow clock-to-output
+# one session a corner, since with both loaded the fast model takes the slow clock-to-output.
+# The session also measures the reset pins under the reset bound, and their setup tables are then raised to it
+HANDOFF_RESETS = core_rst_n ring_rst_n pcm_rst_n
+HANDOFF_MODEL_WORK = $(HANDOFF_DIR)/timing_model
+
 $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF_DIR)/ncd_%.lib): $(HANDOFF_DIR)/ncd_%.lib: $(HANDOFF_MODEL_SDC) \
-		$(HANDOFF_DIR)/ncd_%.spef $(LAYOUT_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/handoff_timing_model.tcl
-	rm -f $@
+		$(HANDOFF_DIR)/ncd_%.spef $(LAYOUT_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/handoff_timing_model.tcl \
+		$(PROJECT_DIR)/scripts/raise_reset_checks.py
+	@mkdir -p $(HANDOFF_MODEL_WORK)
+	rm -f $@ $(HANDOFF_MODEL_WORK)/ncd_$*_written.lib $(HANDOFF_MODEL_WORK)/resets_$*.tsv
 	$(HANDOFF_LAYOUT_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_timing_model.tcl RUN_LOG_NAME_STEM=model_$* \
 		CORNERS=$(call handoff_flow_corner,$*) HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_MODEL_SDC) \
-		HANDOFF_SPEF=$(HANDOFF_DIR)/ncd_$*.spef HANDOFF_LIB=$@ > /dev/null \
-		|| { rm -f $@; tail -20 $(HANDOFF_DIR)/logs/model_$*.log; echo "handoff: timing model at $* not written"; exit 1; }
+		HANDOFF_SPEF=$(HANDOFF_DIR)/ncd_$*.spef HANDOFF_LIB=$(HANDOFF_MODEL_WORK)/ncd_$*_written.lib \
+		HANDOFF_RESETS="$(HANDOFF_RESETS)" HANDOFF_RESET_FIGURES=$(HANDOFF_MODEL_WORK)/resets_$*.tsv > /dev/null \
+		|| { tail -20 $(HANDOFF_DIR)/logs/model_$*.log; echo "handoff: timing model at $* not written"; exit 1; }
+	python3 $(PROJECT_DIR)/scripts/raise_reset_checks.py $(HANDOFF_MODEL_WORK)/ncd_$*_written.lib \
+		$(HANDOFF_MODEL_WORK)/resets_$*.tsv --corner $* --resets $(HANDOFF_RESETS) -o $@ \
+		|| { rm -f $@; echo "handoff: reset checks of the timing model at $* not raised"; exit 1; }
 
 # read-backs: a failed one keeps its log as .failed
 $(HANDOFF_READ)/gds.log: $(HANDOFF_DIR)/ncd.gds $(PROJECT_DIR)/scripts/check_handoff.py

@@ -14,24 +14,26 @@ MODEL_CHECK_RESETS = core_rst_n core_clk ring_rst_n ring_clk pcm_rst_n pcm_clk
 MODEL_CHECK_OPTIMISM = 2.0
 # pessimism costs the chip margin but never hides a failure, so it may reach 10 ps (1.5% of the core_clk period).
 # The arcs carry no derates, and the chip's cell derate then also acts on their wire, which the flat timing
-# derates by 1.05 late and 0.95 early
+# derates by 1.05 late and 0.95 early.
+# The reset pins are compared under the constraints' 2 ns bound with both limits, and again against their
+# clocks with the bound lifted. There the raised reset checks read pessimistic by about the clock insertion
+# delay, which the bound ignores, so only optimism is limited
 MODEL_CHECK_PESSIMISM = 10.0
 
 .PHONY: model-check
 model-check: $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_DIR)/flat_$(corner).tsv $(MODEL_CHECK_DIR)/model_$(corner).tsv)
 	python3 $(PROJECT_DIR)/scripts/model_check.py compare $(MODEL_CHECK_DIR) --corners $(MODEL_CHECK_CORNERS) \
 		--layout $(HANDOFF_DIR) --untimed $(foreach port,$(HANDOFF_UNTIMED),'$(port)') \
-		--no-hold $(filter %_rst_n,$(MODEL_CHECK_RESETS)) \
+		--resets $(filter %_rst_n,$(MODEL_CHECK_RESETS)) \
 		--optimism $(MODEL_CHECK_OPTIMISM) --pessimism $(MODEL_CHECK_PESSIMISM) -o $(MODEL_CHECK_DIR)/model_check.txt
 
-# the block's constraints without what the wrapper cannot take: the memory-load multicycle paths name
-# cells inside the block, and the reset bound is replaced in the sessions by a recovery check
+# the block's constraints without the memory-load multicycle paths, which name cells inside the block
 $(MODEL_CHECK_SDC): $(PROJECT_DIR)/constraints/ncd.sdc FORCE
 	@mkdir -p $(dir $@)
 	rm -f $@
-	sed -e '/^[[:space:]]*set_multicycle_path/d' -e '/^[[:space:]]*set_max_delay 2000 -ignore_clock_latency -from \[get_ports \$$port\]/d' $< > $@.part
-	@test $$(( $$(wc -l < $<) - $$(wc -l < $@.part) )) -eq 3 \
-		|| { echo "model-check: FAIL, $< no longer has exactly two memory-load multicycle paths and one reset bound"; exit 1; }
+	sed -e '/^[[:space:]]*set_multicycle_path/d' $< > $@.part
+	@test $$(( $$(wc -l < $<) - $$(wc -l < $@.part) )) -eq 2 \
+		|| { echo "model-check: FAIL, $< no longer has exactly two memory-load multicycle paths"; exit 1; }
 	mv $@.part $@
 
 $(MODEL_CHECK_WRAPPER): FORCE
