@@ -30,7 +30,7 @@ The figures below name the run that made them: the views, the Liberty comparison
      - Written from the final database by the layout tool, with the M8 and M9 obstructions taken out so that the supply straps stay pins
    * - Liberty (``ncd_SS.lib``, ``ncd_FF.lib``)
      - Timing models of the ports at SS and FF, built with the macros' typical views
-     - One layout-tool session per corner, with that corner's parasitics and the block's constraints without the port driving cell, so that the chip times its own driver
+     - One layout-tool session per corner, with that corner's parasitics and the block's constraints without the port driving cell, so that the chip times its own driver, after which the setup checks of the reset pins are raised to the reset bound (see below)
    * - Netlist (``ncd.v``, ``ncd_logic.v``)
      - Verilog of the routed block, once with the physical cells (taps, fill and decap) and supply pins and once with the logic cells only
      - Written from the final database by the layout tool
@@ -42,16 +42,67 @@ The figures below name the run that made them: the views, the Liberty comparison
      - The committed constraints read in each mode on the final layout with the SS and FF parasitics, and written back by the timer
 
 The models' clock-to-output arcs carry no derates, while their input setup and hold checks do.
+
+The layout tool writes each input check relative to the clock at the port, with the clock insertion delay taken off, and it counts only the checks at registers.
+For the reset pins this is optimistic, because the block bounds them by a path delay of 2 ns that ignores clock latency, and because the latest path under that bound ends at the bypass input of each reset synchronizer, which ``test_mode`` = 0 blocks, and not at a synchronizer flop.
+The hand-off flow therefore rewrites the setup check of each reset pin after the model is written.
+The same session measures the flat requirement of the pin under the bound, which is the latest arrival plus recovery time over the endpoints from the pin, for a rising and a falling edge at every input transition of the pin's table.
+Every entry of the rising table is raised to the requirement of its column, rounded up to 0.01 ps, and never lowered, and a falling table is added in the same way.
+The raised checks no longer depend on the clock transition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Reset pin
+     - Corner
+     - Written check, rising, ps
+     - Raised check, rising, ps
+     - Raised check, falling, ps
+   * - ``core_rst_n``
+     - SS
+     - -93.77 to -71.96
+     - 214.10 to 226.35
+     - 222.55 to 239.27
+   * - ``ring_rst_n``
+     - SS
+     - 20.33 to 42.19
+     - 151.50 to 163.83
+     - 157.42 to 174.16
+   * - ``pcm_rst_n``
+     - SS
+     - -29.89 to -8.04
+     - 81.23 to 93.51
+     - 83.97 to 100.66
+   * - ``core_rst_n``
+     - FF
+     - -82.79 to -69.80
+     - 123.06 to 130.47
+     - 125.47 to 138.60
+   * - ``ring_rst_n``
+     - FF
+     - -1.75 to 11.24
+     - 85.30 to 92.73
+     - 86.69 to 99.85
+   * - ``pcm_rst_n``
+     - FF
+     - -27.51 to -14.36
+     - 46.01 to 53.43
+     - 46.41 to 59.52
+
+These are the tables of the models made from the views of r63, over their range of clock and reset transitions.
+The written checks are the same as those of the models delivered with release 1.2.
+
 ``make model-check`` compares the models of a hand-off folder with flat timing of the block, one timer session for each view and corner.
 One session times a wrapper that holds the model, the other the logic netlist with its SPEF and the corner's libraries.
 Both read the block's constraints with the same cell derates (1.113 late and 0.9215 early) and the same port driving cell and loads, with every port delay on the clock at the port, because the wrapper has no register inside the block to refer to.
 The memory-load multicycle paths are left out, since they name cells inside the block and no port path passes them.
-The reset pins are compared as recovery checks against their own clocks.
-The model holds the block's clock insertion delay inside its checks, so under the block's own 2 ns reset bound, which ignores clock latency, the models read 108 to 314 ps optimistic at SS in a separate timer run on r41.
-The check fails when a session fails, when a port has a figure in one view only or in neither, or when the model is optimistic by more than 2 ps (a quarter of the 8 ps hold uncertainty, so that the chip's own uncertainty still covers it) or pessimistic by more than 10 ps (1.5% of the ``core_clk`` period) on any port.
-Nine ports have no figure in either view (``test_mode``, held at 0, and ``s_axis_tdata[63:56]``, which nothing reads), and the reset pins have no hold check.
+The reset pins are compared twice, once under the 2 ns bound of the constraints and once against their own clocks with the bound lifted, where flat timing checks recovery at the synchronizers.
+The check fails when a session fails, when the bound is missing from a reset pin or still in force after it is lifted, when a port has a figure in one view only or in neither, or when the model is optimistic by more than 2 ps (a quarter of the 8 ps hold uncertainty, so that the chip's own uncertainty still covers it) on any port.
+It also fails when the model is pessimistic by more than 10 ps (1.5% of the ``core_clk`` period) on any port except the reset pins timed against their clocks, where the raised checks are pessimistic by about the clock insertion delay.
+Nine ports have no figure in either view (``test_mode``, held at 0, and ``s_axis_tdata[63:56]``, which nothing reads), and the reset pins have no hold or removal check, because the constraints declare them false paths.
 
-On layout r63, the delivered one, the differences were as follows, given as flat slack minus model slack, so that a positive figure means the model is pessimistic.
+On layout r63, the delivered one, the models remade with raised reset checks differed from flat timing as follows, given as flat slack minus model slack, so that a positive figure means the model is pessimistic.
 
 .. list-table::
    :header-rows: 1
@@ -70,18 +121,72 @@ On layout r63, the delivered one, the differences were as follows, given as flat
      - +0.45 (``m_axis_tvalid``) to +3.13 (``scan_out[47]``)
      - +0.45 (``m_axis_tlast``) to +3.06 (``scan_out[47]``)
    * - Input setup
-     - 153
+     - 150
      - -0.13 (``ring_in_data[7]``) to +0.70 (``scan_in[31]``)
      - -0.29 (``scan_en``) to +0.50 (``scan_in[70]``)
    * - Input hold
      - 150
      - -0.52 (``scan_in[70]``) to +0.47 (``ring_in_data[9]``)
      - -0.42 (``scan_in[31]``) to +0.23 (``ring_in_data[3]``)
+   * - Reset pins under the 2 ns bound
+     - 3
+     - +0.23 (``ring_rst_n``) to +0.37 (``pcm_rst_n``)
+     - +0.16 (``ring_rst_n``) to +0.26 (``pcm_rst_n``)
+   * - Reset pins against their clocks
+     - 3
+     - +108.41 (``pcm_rst_n``) to +310.98 (``core_rst_n``)
+     - +70.01 (``pcm_rst_n``) to +204.49 (``core_rst_n``)
 
 The output arcs are pessimistic at every port, as expected, because the chip's cell derate also acts on the wire inside each arc, which the flat timing derates by 1.05 late and 0.95 early.
 The largest optimism, 0.52 ps on the hold check of ``scan_in[70]`` at SS (0.51 ps on ``scan_in[31]`` in r41, 0.99 ps on ``scan_in[70]`` in the trial layout r36), has not been traced to its cause.
 The report (``model_check.txt`` in the comparison folder) also gives these figures by port group.
-The chip must therefore apply the qualification derates to the block's models itself, and time the reset pins as recovery checks against their clocks.
+The chip must therefore apply the qualification derates to the block's models itself.
+
+The models delivered with release 1.2 hold the written reset checks, and ``make model-check`` fails on them at every reset pin under the bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Reset pin
+     - Corner
+     - Flat slack under the bound, ps
+     - Release 1.2 model, ps
+     - Raised model, ps
+   * - ``core_rst_n``
+     - SS
+     - 1,769.80
+     - -310.72
+     - +0.26
+   * - ``ring_rst_n``
+     - SS
+     - 1,834.58
+     - -131.67
+     - +0.23
+   * - ``pcm_rst_n``
+     - SS
+     - 1,906.12
+     - -107.95
+     - +0.37
+   * - ``core_rst_n``
+     - FF
+     - 1,871.19
+     - -204.32
+     - +0.20
+   * - ``ring_rst_n``
+     - FF
+     - 1,909.79
+     - -84.59
+     - +0.16
+   * - ``pcm_rst_n``
+     - FF
+     - 1,949.25
+     - -69.74
+     - +0.26
+
+The model columns are flat slack minus model slack, both on layout r63.
+Against their clocks the release models agree with flat timing at the reset pins to within 0.05 ps, and the raised ones read 70 to 311 ps pessimistic.
+The chip can time the reset pins of the raised models under a bound of its own that ignores clock latency, or against their clocks, and in neither case is the model optimistic.
 Every figure that rests on macro timing is an estimate, because the kit's macros have typical-only views (see the section Estimates).
 
 The views of r63 read back as follows.
@@ -223,6 +328,7 @@ Resets
 The resets are active low, may be asserted asynchronously, alone or together, and are released through a two-flop synchronizer in their own domain, so a release needs no alignment to any clock.
 Each must be held for at least 100 ns with all three clocks running, which is 20 cycles of ``ring_clk`` and covers the synchronizer release and a flush handshake between any two domains.
 The reset ports are timed only by a bound of 2 ns from the port, with no hold check.
+The Liberty models carry this bound as setup checks on both edges of each reset pin (section Hand-off views).
 
 .. list-table::
    :header-rows: 1

@@ -9,6 +9,8 @@ CHECKS = {
     ("output", "min"): "clock to output, min",
     ("input", "max"): "input setup",
     ("input", "min"): "input hold",
+    ("input", "bound"): "reset bound",
+    ("input", "recovery"): "reset recovery",
 }
 
 GROUPS = [
@@ -107,10 +109,11 @@ def compare_corner(args, corner):
         rows.append((port_group(name), CHECKS[(direction, side)], name, difference, flat[key], model[key]))
 
     expected = {name: direction for name, direction in directions.items() if name not in args.untimed}
+    for name in args.resets:
+        if expected.get(name) != "input":
+            problems.append(f"{corner}: reset {name} has no figure as an input")
     for name, direction in sorted(expected.items()):
-        for side in ("max", "min"):
-            if direction == "input" and side == "min" and name in args.no_hold:
-                continue
+        for side in ("bound", "recovery") if name in args.resets else ("max", "min"):
             if (name, direction, side) not in flat and (name, direction, side) not in model:
                 problems.append(f"{corner}: {name}, {CHECKS[(direction, side)]}: no figure in either view")
     timed = len(expected) + len(args.untimed)
@@ -121,7 +124,8 @@ def compare_corner(args, corner):
         if difference < -args.optimism:
             problems.append(f"{corner}: {name}, {check}: model optimistic by {-difference:.2f} ps"
                             f" (bound {args.optimism:.2f} ps)")
-        if difference > args.pessimism:
+        # against the clock the raised reset checks no longer take off the insertion delay, so only optimism counts
+        if difference > args.pessimism and check != CHECKS[("input", "recovery")]:
             problems.append(f"{corner}: {name}, {check}: model pessimistic by {difference:.2f} ps"
                             f" (bound {args.pessimism:.2f} ps)")
     return rows, problems
@@ -132,7 +136,8 @@ def compare(args):
              "difference = flat slack - model slack (ps): above zero the model is pessimistic, below zero optimistic",
              f"bounds: optimism at most {args.optimism:.2f} ps, pessimism at most {args.pessimism:.2f} ps",
              f"untimed ports (no figure in either view): {' '.join(args.untimed)}",
-             f"inputs without hold (false path): {' '.join(args.no_hold)}", ""]
+             f"reset inputs, under the reset bound and against their clocks without it, no hold: {' '.join(args.resets)}",
+             "reset recovery: only optimism is bounded", ""]
     problems = []
     for corner in args.corners:
         rows, found = compare_corner(args, corner)
@@ -184,7 +189,7 @@ def main():
     report.add_argument("--corners", nargs="+", required=True)
     report.add_argument("--layout", default="")
     report.add_argument("--untimed", nargs="*", default=[])
-    report.add_argument("--no-hold", nargs="*", default=[])
+    report.add_argument("--resets", nargs="*", default=[])
     report.add_argument("--optimism", type=float, required=True)
     report.add_argument("--pessimism", type=float, required=True)
     report.add_argument("-o", "--output", required=True)

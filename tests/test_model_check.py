@@ -12,7 +12,7 @@ SCRIPT = os.path.join(ROOT, "scripts", "model_check.py")
 
 def run_compare(folder):
     command = [sys.executable, SCRIPT, "compare", str(folder), "--corners", "SS", "--untimed", "test_mode",
-               "--no-hold", "core_rst_n", "--optimism", "2.0", "--pessimism", "10.0", "-o", str(folder / "report.txt")]
+               "--resets", "core_rst_n", "--optimism", "2.0", "--pessimism", "10.0", "-o", str(folder / "report.txt")]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -42,8 +42,8 @@ def test_within_bounds(folder):
     ("model_SS.tsv", "min\t-51.081", "min\t-62.081", "model pessimistic by 11.21 ps"),
     ("model_SS.tsv", "figure\tm_axis_tready\tinput\tmin\t-51.081\thold\tpcm_clk\tu_ncd/m_axis_tready\n", "",
      "m_axis_tready, input hold: a figure only in the flat block"),
-    ("flat_SS.tsv", "figure\tcore_rst_n\tinput\tmax\t745.550\trecovery\tcore_clk\tu_sync/reset_reg/SETN\n", "",
-     "core_rst_n, input setup: a figure only in the model"),
+    ("flat_SS.tsv", "figure\tcore_rst_n\tinput\tbound\t1769.800\tsetup\t-\tu_sync/u_bypass/B1\n", "",
+     "core_rst_n, reset bound: a figure only in the model"),
     ("flat_SS.tsv", "ports\t4", "ports\t5", "the flat block has 5 signal ports, the wrapper 4"),
     ("model_SS.tsv", "end\t0.1\n", "", "has no end line"),
     ("model_SS.tsv", "ports\t4", "ports 4", "does not parse"),
@@ -69,3 +69,33 @@ def test_untimed_port_with_figure_fails(folder):
     result = run_compare(folder)
     assert result.returncode == 1
     assert "test_mode is listed as untimed but has a figure" in result.stdout
+
+
+# a model whose reset check still holds the clock insertion delay reads optimistic under the reset bound
+@pytest.mark.parametrize("old, new, reason", [
+    ("bound\t1769.540", "bound\t2080.522", "SS: core_rst_n, reset bound: model optimistic by 310.72 ps"),
+    ("bound\t1769.540", "bound\t1772.000", "SS: core_rst_n, reset bound: model optimistic by 2.20 ps"),
+    ("recovery\t442.840", "recovery\t748.000", "SS: core_rst_n, reset recovery: model optimistic by 2.45 ps"),
+    ("bound\t1769.540", "bound\t1750.000", "SS: core_rst_n, reset bound: model pessimistic by 19.80 ps"),
+])
+def test_reset_row_out_of_bounds_fails(folder, old, new, reason):
+    edit(folder / "model_SS.tsv", old, new)
+    result = run_compare(folder)
+    assert result.returncode == 1
+    assert reason in result.stdout
+
+
+def test_reset_recovery_pessimism_passes(folder):
+    result = run_compare(folder)
+    assert result.returncode == 0, result.stdout
+    assert "+302.71 core_rst_n" in result.stdout
+
+
+def test_reset_without_recovery_figure_fails(folder):
+    for name in ("flat_SS.tsv", "model_SS.tsv"):
+        text = (folder / name).read_text()
+        (folder / name).write_text("".join(line for line in text.splitlines(keepends=True)
+                                           if "\trecovery\t" not in line))
+    result = run_compare(folder)
+    assert result.returncode == 1
+    assert "core_rst_n, reset recovery: no figure in either view" in result.stdout
