@@ -23,12 +23,14 @@ foreach macro {fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeregfile_64x64
 }
 
 # cells: no scan-less high-drive flop, no weak cells, flops swapped for scan cells in layout
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFLQN* DHL* DLL* *_ASAP7_75t_R}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* DFFHQx4* DFFLQ* DFFLQN* DHL* DLL* *_ASAP7_75t_R}
 
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_clock_gating -off
+# registers that hold behind an enable get clock gates; their test enable is tied low here and taken to
+# scan_en after the floorplan
+set_clock_gating -cells ICGx1_ASAP7_75t_L
 
 # replicated select registers of the weight and activation trees stay apart
 set_register_copies -max_fanout 16
