@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 proc added_kind {name} {
   foreach {pattern kind} {
     rebuffer* setup_buffer split* setup_buffer clone* setup_clone remap* setup_logic
-    hold* hold load_slew* transition wire* transition max_cap* transition max_length* transition
+    hold* hold load_slew* transition unbuffer* transition wire* transition max_cap* transition max_length* transition
     clkbuf* clock clkload* clock clone_clk* clock input* port output* port
   } {
     if {[string match $pattern $name]} {

@@ -44,3 +44,40 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan swap: $swapped flops to SDFH, $kept asynchronous-reset flops left unscanned"
+
+# clock gates that synthesis adds have their test enable tied low, so in shift their registers would miss
+# clocks; they take scan_en, as the gates of the rtl do
+set gates {}
+foreach inst [$block getInsts] {
+  if { [regexp {^ICG} [[$inst getMaster] getName]] } {
+    lappend gates $inst
+  }
+}
+set opened 0
+foreach inst $gates {
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if { $net == "NULL" || $net eq $scan_enable_net } {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver eq "" } {
+    error "scan swap: test enable of [$inst getName] has no driver"
+  }
+  if { ![regexp {^TIELO} [[$driver getMaster] getName]] } {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable_net
+  incr opened
+  if { [llength [$net getITerms]] == 1 } {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan swap: $opened clock gates take scan_en as their test enable"

@@ -11,6 +11,15 @@ synth = "$synth/synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# area and power recovery of release 1.3: cell area and workload power of the routed layout
+[[goal]]
+figure = "cell_area_um2"
+max = 25000
+
+[[goal]]
+figure = "power_mw"
+max = 421.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ncd.sdc"]
