@@ -78,4 +78,30 @@ Figures
      - 27 of 30 / 20 of 20
      - 27 of 30 / 20 of 20 (survivors 16, 25 and 28)
 
-Hold at FF fell by 2.7 ps, on a scan input path into a codebook register, and stays above zero; which of the relief's moves changed that path was not traced.
+Hold at FF fell by 2.7 ps, on a scan input path into a codebook register, and stays above zero.
+
+Traced after the release, with sign-off's parasitics of r41 and r63 in the static timer and the port budget taken from the same reference register as sign-off's report (the timer then gives sign-off's +6.29 and +3.58 ps exactly):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term (ps)
+     - r41
+     - r63
+   * - Early clock arrival of the port's reference register (input delay)
+     - 198.50
+     - 197.31
+   * - Port to the register's scan input
+     - 63.92
+     - 63.90
+   * - Clock arrival at the register
+     - 242.46
+     - 243.95
+   * - Slack
+     - 6.29
+     - 3.58
+
+The data path is unchanged, and no cell of the path, of its clock branch or of its clock gate moved: the netlist is the same, and the relief moved 288 cells, the nearest about 30 um away.
+Of the loss, 1.5 ps is the capture clock. The M6 trunk net between the codebook gate's second and third tree buffers kept its length (64 um) but was detailed-routed on another track, beside a scan net for 17 um, and its capacitance in sign-off's extraction rose from 8.37 to 9.84 fF (coupling 2.70 to 4.18 fF); its global-route guides are the same in both runs, and 18,064 nets got other pin access points in detailed routing.
+The other 1.2 ps is the port budget: it refers to the register whose clock arrival is nearest the mean, the mean moved by 0.17 ps, and the nearest register changed to one whose early arrival is 1.2 ps sooner (38 registers lie within 0.01 ps of the mean at FF).
+Not checked: whether detailed routing of the same input gives the same tracks again, and the other corners.
