@@ -173,8 +173,12 @@ if {[llength $unneeded] > 0} {
 
 # transitions aim 5% under their limit here: global-route parasitics follow the layers, and the routed
 # ECO still keeps 20% in hand on extracted wires
+# the case analysis on test_mode leaves the nets behind it without transitions for the flow's timer, while
+# sign-off prices them (eight reset-bypass pins at 72.2 ps in r94), so it is lifted for this repair
 global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 5 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 reroute_changed
 
 # 10 ps of setup slack (1.5% of the period) stays in hand for the difference between estimated and
