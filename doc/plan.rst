@@ -52,7 +52,7 @@ Units
      - 16-bit daisy-chained ring on ``ring_clk``, request and response FIFOs to ``core_clk``, and the register map.
    * - Wrappers
      - ``ncd_sram_*``, ``ncd_clock_gate``, ``ncd_synchronizer``, ``ncd_reset_sync``
-     - Every macro, clock gate and synchronizer cell is instantiated through these only.
+     - Every macro, synchronizer cell and clock gate of the RTL is instantiated through these only. Synthesis adds clock gates of its own (see Clock tree).
 
 ``LANES`` is the sizing parameter, 24 to 64 in steps of 8, and is 64 in this implementation.
 The throughput target needs at least 48 MACs a cycle, which the reference network reaches at 64 lanes only (see Throughput).
@@ -794,6 +794,10 @@ The registers on port paths are kept within the clock check's window of the mean
 ``ring_clk`` enters on the north edge above the west street, with its first buffer beside the port, and has a small local tree for the ring node at the north-west corner of the band.
 ``pcm_clk`` enters on the east edge in the lower street of the state group and has a small local tree for the read side of the PCM FIFO.
 Clock gates (``ICGx*`` cells through ``ncd_clock_gate``) sit at the lane groups, the codebook gather and post-processing, and their test enable is ``scan_en``.
+Synthesis also turns the enables of registers that hold into ``ICGx1`` gates, 365 of them over 2,100 register bits: the sequencer's per-call counters and store buffer, the register file's layer tables, post-processing's pack word and smaller sets. The ring node keeps its enable multiplexers, because with its response FIFO and address register gated (553 gates over 3,095 bits, run r94) the gate-level ring-reset test hung.
+Synthesis ties their test enable low, and the layout connects it to ``scan_en`` after the floorplan, as for the gates of the RTL.
+The RTL is unchanged, and the equivalence check proves the gated netlist with ``scan_en`` and ``test_mode`` at 0.
+These registers held their value through a multiplexer and took a clock edge every cycle at about 1.8 uW each in the workload run of release 1.2.
 
 Qualification overlay
 ---------------------

@@ -1,5 +1,5 @@
-Area and power recovery: runs r66 to r93
-========================================
+Area and power recovery: runs r66 to r93 and r95
+================================================
 
 Release 1.2 (r63) placed 207,642 standard cells after the tree and repairs against 105,751 from synthesis, with a cell area of 28,546 um2 and 426.9 mW on the workload run (59.4 mW of it standard cells).
 The targets of release 1.3 are a cell area of at most 25,000 um2 and a workload power of at most 421.0 mW (both goals in ``signoff/ncd.toml``), and at most 170,000 placed cells, in the same outline and under every locked limit.
@@ -228,3 +228,5 @@ The relief rounds after global routing (``r42-r63-overflow.rst``) were kept, bec
 
 Seed 2 ends with one edge over capacity, so the relief does not reach zero on every placement; the release draws seed 1.
 Seeds 2 and 4 reach global routing with the post-processing pack address short by 31 and 33 ps after the tree stage, and setup repair after unbuffering then spends 15,000 to 16,000 buffers and still misses; the seeds of release 1.2 ranged from -15.5 to +23.8 ps at global route.
+
+After these, r95 left the scan flops free for sizing in the layout (the flops drive many of the long write-data and pair-register nets through one buffer): global routing came to 113,784 um2 of design area (r82: 113,078) at +5.1 ps, and the run was stopped there.

@@ -8,7 +8,7 @@ Area is the design area that the flow reports (cells, taps and macros), with its
 A record of each run that decided something is beside this table.
 From r24 on, slack and overflow are those that the global-route stage reports after its repairs (``flow/post_grt.tcl``), and r24 to r29 are recorded in ``r24-r29-repair-growth.rst``.
 r27, r30 and r31 have the same final netlist (equal checksums).
-r32 to r38 are recorded in ``r32-r38-westmost-channel.rst``, r39 to r41 in ``r39-r41-release.rst``, r42 to r62 in ``r42-r63-overflow.rst`` and r63 in ``r63-release.rst``, with r64 and r65 in the first; r43 with seeds 2 and 3, r44 to r53, the seed runs of r54 to r62, and r64 and r65 were not taken past routing, and their slack is the global-route stage's; for r32 to r34, whose databases were not kept, slack is that after the routed ECO.
+r32 to r38 are recorded in ``r32-r38-westmost-channel.rst``, r39 to r41 in ``r39-r41-release.rst``, r42 to r62 in ``r42-r63-overflow.rst``, r63 in ``r63-release.rst``, r66 to r93 and r95 in ``r66-r93-area-power.rst`` and r94 in ``r94-release-candidate.rst``, with r64 and r65 in the first; r43 with seeds 2 and 3, r44 to r53, the seed runs of r54 to r62, and r64 and r65 were not taken past routing, and their slack is the global-route stage's; for r32 to r34, whose databases were not kept, slack is that after the routed ECO.
 
 .. list-table::
    :header-rows: 1
@@ -490,3 +490,30 @@ r32 to r38 are recorded in ``r32-r38-westmost-channel.rst``, r39 to r41 in ``r39
      - 0 after 15 rounds, 0 after 39
      - 0
      - 67% after placement, 67% after routing
+   * - r66 to r93
+     - area and power recovery (``r66-r93-area-power.rst``)
+     - global route, or final for r72, r73, r77, r78, r82, r83 and r91
+     - see the record
+     - 
+     - 
+     - see the record
+     - 
+     - 
+   * - r94
+     - 2742169 (release 1.3 candidate), clean checkout, ``make signoff``
+     - final and sign-off (``r94-release-candidate.rst``), sign-off failed
+     - +17.7
+     - 0
+     - 7.5
+     - 0 after 1 round
+     - 0
+     - 65% after placement, 65% after routing
+   * - r95
+     - r82 with the scan flops free for sizing in the layout
+     - global route
+     - +5.1
+     - 
+     - 7.8
+     - 0 after 17 rounds
+     - 
+     - 113,784 um2 at global route, stopped
