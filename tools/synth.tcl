@@ -30,8 +30,7 @@ set_register_policy keep
 set_keep_registers
 # registers that hold behind an enable get clock gates; their test enable is tied low here and taken to
 # scan_en after the floorplan
-# the ring node keeps its enables: with its registers gated, the gate-level ring-reset test hung (r94)
-set_clock_gating -cells ICGx1_ASAP7_75t_L -except {u_ring_node.*}
+set_clock_gating -cells ICGx1_ASAP7_75t_L
 
 # replicated select registers of the weight and activation trees stay apart
 set_register_copies -max_fanout 16
