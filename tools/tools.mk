@@ -42,3 +42,4 @@ include $(PROJECT_DIR)/tools/assertion_break.mk
 include $(PROJECT_DIR)/tools/summary.mk
 include $(PROJECT_DIR)/tools/handoff.mk
 include $(PROJECT_DIR)/tools/model_check.mk
+include $(PROJECT_DIR)/tools/ring_reset_gates.mk
