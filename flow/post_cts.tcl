@@ -85,6 +85,50 @@ foreach entry $::macro_clock_pins {
   incr index
 }
 
+# the core reset synchronizer's last stage launches early
+# through the test bypass, that register starts the synchronous reset of about 850 registers across the die,
+# and on a leaf of the tree its paths to the far ones decided setup: -79.7 ps at global route in r96, with
+# the synchronizer clocked at 462 ps and the far codebook register at 373 ps. Its clock is taken from the
+# tree six buffers below the port, through a buffer of its own beside it. The paths from it keep their hold:
+# each crosses the die through a buffered reset tree
+set reset_sync_name {u_core_reset.sync$_DFF_PN0_}
+set reset_tap_depth 6
+set reset_sync [$block findInst $reset_sync_name]
+if {$reset_sync eq "NULL"} {
+  error "post_cts: no register $reset_sync_name"
+}
+set reset_clock_iterm [$reset_sync findITerm CLK]
+set net [$reset_clock_iterm getNet]
+set chain [list $net]
+while {[llength [$net getBTerms]] == 0} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $chain] > 40} {
+    error "post_cts: the clock of $reset_sync_name does not come from the port through tree buffers"
+  }
+  set net [[$driver findITerm A] getNet]
+  lappend chain $net
+}
+if {[llength $chain] <= $reset_tap_depth + 2} {
+  error "post_cts: the clock of $reset_sync_name passes only [expr {[llength $chain] - 1}] buffers"
+}
+set reset_tap [lindex $chain end-$reset_tap_depth]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL] clkbuf_reset_sync]
+set net [odb::dbNet_create $block clknet_reset_sync]
+$net setSigType CLOCK
+$reset_clock_iterm disconnect
+[$buffer findITerm A] connect $reset_tap
+[$buffer findITerm Y] connect $net
+$reset_clock_iterm connect $net
+lassign [$reset_sync getLocation] x y
+$buffer setLocation $x $y
+$buffer setPlacementStatus PLACED
+puts "post_cts: $reset_sync_name clocked from [$reset_tap getName], [expr {[llength $chain] - 1 - $reset_tap_depth}] buffers above its leaf"
+
 # the drivers of those feed nets take one size up for the extra buffer and its wire
 set sizes {BUFx4f BUFx6f BUFx12f BUFx16f BUFx24}
 foreach feed_name [array names fed] {
