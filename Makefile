@@ -103,6 +103,7 @@ own-checks: reset-x
 	python3 scripts/clock_trunks.py $(FINAL_DEF) $(BUILD_DIR)/clock_trunks.txt
 	python3 scripts/vt_share.py $(FINAL_NETLIST)
 	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(LAYOUT_RESULTS)/scan_chains.json --work $(BUILD_DIR)/scan_shift --threads 4
+	$(MAKE) ring-reset-gates
 
 # the whole sign-off: every stage to GDS, equivalence, then the command and the project's own scripts side by
 # side. Where signoff/pending lists nothing, the command applies the release bars, which compare the figures
