@@ -13,6 +13,7 @@ proc reroute_changed {} {
 estimate_parasitics -global_routing
 report_design_area
 set unbuffer_slack 50
+set unbuffer_fanout 12
 set tree_slack 120
 
 # repeaters of a driver's net: the setup buffers and inverters between it and its loads, by the names that
@@ -154,16 +155,27 @@ puts "post_grt: $trees_removed repeater trees with inverters taken off ($tree_ce
 reroute_changed
 
 set unneeded {}
+set kept_wide 0
 foreach cell [get_cells -quiet rebuffer*] {
   set output [get_pins -quiet -of_objects $cell -filter "direction==output"]
   if {[llength $output] != 1} {
     continue
   }
   set slack [get_property $output slack_max]
-  if {$slack eq "INF" || $slack > $unbuffer_slack} {
-    lappend unneeded [get_full_name $cell]
+  if {$slack ne "INF" && $slack <= $unbuffer_slack} {
+    continue
   }
+  # a buffer that splits a wide net stays, so its driver does not take the whole fan-out
+  set input [get_pins -quiet -of_objects $cell -filter "direction==input"]
+  set merged [expr {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction==input"]] - 1
+                    + [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction==input"]]}]
+  if {$merged > $unbuffer_fanout} {
+    incr kept_wide
+    continue
+  }
+  lappend unneeded [get_full_name $cell]
 }
+puts "post_grt: $kept_wide setup buffers kept, whose removal would leave a net of over $unbuffer_fanout loads"
 puts "post_grt: [llength $unneeded] setup buffers with over $unbuffer_slack ps of setup slack"
 if {[llength $unneeded] > 0} {
   global_route -start_incremental
