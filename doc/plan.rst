@@ -790,11 +790,12 @@ Macro clock pins hang on the register tree rather than a separate macro tree, to
 They are taken off their net before the tree is built, since the tree builder would otherwise give them a tree of their own.
 Afterwards each gets a buffer beside its pin, driven from the net that feeds the nearest ungated leaf buffer of its own clock, so the macro is clocked one buffer below the same branch as its registers.
 The registers on port paths are kept within the clock check's window of the mean arrival, because the port budgets count from that mean.
+The last register of the core reset synchronizer, whose synchronous reset reaches about 850 registers across the die through a buffered tree, is clocked from the tree six buffers below the port through a buffer of its own, about 170 ps ahead of a leaf, so that its far paths do not depend on where placement and the tree put it.
 
 ``ring_clk`` enters on the north edge above the west street, with its first buffer beside the port, and has a small local tree for the ring node at the north-west corner of the band.
 ``pcm_clk`` enters on the east edge in the lower street of the state group and has a small local tree for the read side of the PCM FIFO.
 Clock gates (``ICGx*`` cells through ``ncd_clock_gate``) sit at the lane groups, the codebook gather and post-processing, and their test enable is ``scan_en``.
-Synthesis also turns the enables of registers that hold into ``ICGx1`` gates, 365 of them over 2,100 register bits: the sequencer's per-call counters and store buffer, the register file's layer tables, post-processing's pack word and smaller sets. The ring node keeps its enable multiplexers, because with its response FIFO and address register gated (553 gates over 3,095 bits, run r94) the gate-level ring-reset test hung.
+Synthesis also turns the enables of registers that hold into ``ICGx1`` gates, 553 of them over 3,095 register bits: the sequencer's per-call counters and store buffer, the register file's layer tables, the ring node's response FIFO words and address register, post-processing's pack word and smaller sets.
 Synthesis ties their test enable low, and the layout connects it to ``scan_en`` after the floorplan, as for the gates of the RTL.
 The RTL is unchanged, and the equivalence check proves the gated netlist with ``scan_en`` and ``test_mode`` at 0.
 These registers held their value through a multiplexer and took a clock edge every cycle at about 1.8 uW each in the workload run of release 1.2.

@@ -517,3 +517,66 @@ r32 to r38 are recorded in ``r32-r38-westmost-channel.rst``, r39 to r41 in ``r39
      - 0 after 17 rounds
      - 
      - 113,784 um2 at global route, stopped
+   * - r96
+     - 90c1b48 (ring node ungated), clean build
+     - routing (``r96-r98-candidate-fixes.rst``)
+     - -75.6 at global route, -71.0 routed (CI)
+     - -17,048
+     - 8.0
+     - 0
+     - 0
+     - 
+   * - E1
+     - r96 with the reset register clocked from the tree, from the tree stage
+     - global route
+     - -66.3
+     - 
+     - 7.6
+     - 0
+     - 
+     - 183,237 cells
+   * - r97b
+     - 3c7cd0b (ring node gated again), clean build
+     - routing and routed ECO
+     - -6.8
+     - -13.1
+     - 7.6
+     - 0
+     - 0
+     - 
+   * - r97
+     - 3c7cd0b with the reset register clocked from the tree
+     - routing and routed ECO
+     - +12.4
+     - 0
+     - 7.7
+     - 0
+     - 0
+     - 
+   * - r98
+     - f84663d, clean checkout, ``make signoff`` (stopped in drc)
+     - final and sign-off, IR failed (3.0096%)
+     - +12.4 (sign-off: slack passed)
+     - 0
+     - 7.7
+     - 0 after 1 round
+     - 0
+     - 181,833 cells
+   * - X1, X2
+     - r98 from the tree stage, unbuffering keeps buffers of nets over 12 (X1) or 24 (X2) loads
+     - routing for X1, global route for X2
+     - +2.8 (X1), +8.5 (X2 at global route)
+     - 0
+     - 7.9
+     - 0 after 1 round, 0 after 8
+     - 0
+     - 168,796 and 169,997 cells at global route
+   * - r99
+     - db0838b (release 1.3), clean checkout, ``make signoff``
+     - final and sign-off (``r99-release.rst``), ``SIGNOFF OPEN``
+     - +2.8 (sign-off +21.2)
+     - 0
+     - 7.9 (sign-off +7.7)
+     - 0 after 1 round
+     - 0
+     - 169,279 cells, 25,728 um2
