@@ -121,8 +121,23 @@ The testbench runs are those of the specification, section Verification.
      - Scan chains stitched by location before the clock tree crossed between its leaves 16,167 times, and hold repair put 16,000 buffers on those shift paths (run r23).
      - After the tree, each chain visits the flops of one leaf net in a row, keeping its ends by the south scan pins (about 1,600 crossings, 1,310 hold buffers on shift paths in r27).
      - Scan shift simulation of all 72 chains and the sign-off slack check in ``shift`` mode (both pass on r27, r31, r41 and the release layout r63; 1,822 crossings and 1,382 hold buffers on shift paths in r41, and the same hold buffers in r63)
+   * - V5
+     - High
+     - The core reset synchronizer's last register starts the synchronous reset of about 850 registers across the die from one leaf of the clock tree, so its far paths follow where placement and the tree put it: a change of clock gates elsewhere moved it and its paths missed setup by 79.7 ps (run r96).
+     - The tree stage clocks that register from the tree six buffers below the port, through a buffer of its own, about 170 ps ahead of a leaf (commit be3896d).
+     - Sign-off slack check (passes on r99: worst of its paths +21.0 ps at global route, worst recovery check, from it, +218 ps at SS), and the landing checks in CI
+   * - V6
+     - High
+     - The unbuffering after global routing took off the buffers that split wide control nets, whose transition repair then rebuilt them as chains of load buffers; setup repair added 15,873 buffers, and the 181,833 cells broke the 3% drop limit (run r98, 3.0096%).
+     - The unbuffering keeps each setup buffer whose removal would leave a net of over 12 loads (commit db0838b).
+     - Census and sign-off IR check (pass on r99: 169,279 cells, VDD drop 2.99%)
+   * - V7
+     - Medium
+     - Sign-off's gate-level runs of the ring-reset test hang on both netlists with clock gates from synthesis: the bench's process that releases an injected ring reset never starts in that check's simulator, though another process on the same edge runs (runs r94, r98, r99). Ungating the ring node did not change it (r96).
+     - None in the design. The two items are pending with a ``tool:`` reason, and ``make ring-reset-gates`` runs the test on both netlists in the project's simulator in their place.
+     - ``make ring-reset-gates`` (passes on r99 from two random starts on each netlist; fails on a synthesized netlist with the inverter on ``ring_out_valid`` made a buffer)
 
-V1 to V4 were found by tests and layout runs after the specification reviews.
+V1 to V7 were found by tests and layout runs after the specification reviews.
 
 IR drop could not be recomputed from the specification in the first review, because the kit gives M8 and M9 no resistance and no bump pitch was given.
 The specification now states the assumed bump array, and the IR check of the sign-off runs feeds each rail there (see the sign-off record of r15).

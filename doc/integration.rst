@@ -8,6 +8,20 @@ Signals use M1 to M7, and M8 and M9 carry only the supply straps, which are the 
 What the ports do is given in the interface specification, and the port budgets, the floorplan and the power grid in the specification.
 The timing, clock, drop and power figures below come from the whole sign-off run r63 of release 1.2, which passed, unless another run is named.
 
+Release 1.3 (run r99, not signed off)
+-------------------------------------
+
+Release 1.3 (commit db0838b, layout run r99) cuts the repeaters of release 1.2 and is not signed off: the sign-off command returns ``SIGNOFF OPEN``, with the cell area goal (25,728 of 25,000 um2) and sign-off's gate-level runs of the ring-reset test open (the latter hang in that check's simulator; the same test passes on both netlists in the project's simulator).
+Everything after this section gives release 1.2's figures unless it names r99. For the chip, release 1.3 differs as follows, each figure from run r99:
+
+* Size and power: 169,279 placed standard cells (207,642), 101,394 from synthesis, cell area 25,728 um2, and 418.7 mW in the workload run at TT (426.9), of which 367.5 mW is the macros'. Synthesis adds 553 ``ICGx1`` clock gates over 3,095 register bits, with their test enable on ``scan_en``.
+* Timing at sign-off: setup +21.2 ps at SS, +125.4 ps at TT and +174.4 ps at FF in ``func`` (+900 ps at SS in ``shift``); hold +26.7, +15.4 and +7.7 ps. Worst data transition 69.65 ps at SS, of a 70 ps limit.
+* Clocks: clock-pin slew at most 27.9 ps; ``core_clk`` port registers within 20.0 ps of their mean arrival of 361 ps at SS (window 34.45 ps); skew 270 ps. The core reset synchronizer's last register is clocked from the tree about 170 ps ahead of a leaf, on purpose; its worst recovery check inside the block has +218 ps at SS.
+* Drop: VDD 2.99% (20.9 mV at a macro clock buffer in the east of the band), VSS 2.54%, with the bump array of the specification; the VDD figure leaves 0.013 points of the 3% limit, so the chip's own grid must not add drop at the block's straps beyond what the bump model assumes.
+* GDS: the flow no longer draws the placement regions, and the read-back of r99's GDS finds 48 layers, each named in the kit's layer table; the chip's merge needs no layer left out.
+* Liberty models: the checks of the reset pins are raised to the flat requirement, and ``make model-check`` on r99's views reads them +0.09 to +0.22 ps pessimistic at SS and +0.08 to +0.16 ps at FF under the reset bound (release 1.2's models: 108 to 311 ps optimistic). Over all ports the largest optimism is 1.25 ps at SS (hold of ``scan_in[45]``) and 1.28 ps at FF (hold of ``scan_in[44]``), within the 2 ps bound, not traced. Each corner's model is written in a session that loads that corner's libraries alone.
+* Views: ``make handoff`` built the 11 views of r99 and read each back. The timing summary, the pin places and the clock-trunk figures below were not made again for r99, except the trunks: 1,701 trunk nets with 28,833 um of wire, 100.00% on M6 and M7.
+
 Hand-off views
 --------------
 

@@ -5,7 +5,7 @@ Hedonist-NCD is the neural speech-codec decoder of the voice-gateway chip.
 Every call sends one packet per 40 ms frame with six 8-bit residual vector-quantization indices, and the block turns each packet into 640 samples of 16-bit PCM at 16 kHz.
 One instance serves up to 64 calls.
 The block is one flat level named ``ncd`` with top module ``ncd``.
-It is implemented on ASAP7 at 1.45 GHz at the slow corner (SS, 0.63 V, 100 C) with the 15-year aging derates, 41 SRAM macros and, in the plan, about 80,000 placed standard cells (the final layout holds 207,642, counted under Units).
+It is implemented on ASAP7 at 1.45 GHz at the slow corner (SS, 0.63 V, 100 C) with the 15-year aging derates, 41 SRAM macros and, in the plan, about 80,000 placed standard cells (the final layout of release 1.3 holds 169,279, counted under Units).
 
 What is seen at the ports and registers is specified in the interface specification.
 This document gives the units, the schedule, the timing, the memories, the floorplan and the clock and power structure, with the budgets that size them.
@@ -59,7 +59,7 @@ The throughput target needs at least 48 MACs a cycle, which the reference networ
 If the first synthesis is far from the planned size at 64 lanes, the size plan is corrected here and the lane count stays.
 
 The planned budget was 67,000 synthesized cells and 80,000 placed, with 13,000 for the clock tree and all repair.
-The measured counts below replace it; they come from ``make census`` on run r41, the flow of commit 47ca151 on the frozen RTL of commit e3980c1, and run r60, the flow of release 1.2, gives the same counts at every stage, because its congestion relief only moves cells.
+The measured counts below replace it; they come from ``make census`` on run r99, release 1.3, the flow of commit db0838b on the frozen RTL of commit e3980c1, with clock gates from synthesis (release 1.2, run r63: 105,751 synthesized and 207,642 placed).
 Unnamed synthesized cells are counted with the unit of the registers that they feed.
 
 .. list-table::
@@ -70,40 +70,40 @@ Unnamed synthesized cells are counted with the unit of the registers that they f
      - Synthesized cells
      - Of which registers
    * - MAC array, 64 lanes
-     - 38,885
+     - 38,398
      - 10,503
    * - Post-processing
-     - 18,370
+     - 18,142
      - 3,890
    * - Sequencer
-     - 10,271
+     - 8,885
      - 1,935
    * - Weight read path
-     - 8,740
+     - 8,721
      - 3,472
    * - Core registers
-     - 7,109
+     - 6,756
      - 3,590
    * - Codebook gather
-     - 6,226
+     - 6,341
      - 1,090
    * - Ring node
-     - 6,064
+     - 4,077
      - 1,576
    * - Frame intake with the pending table
-     - 5,886
+     - 5,925
      - 3,375
    * - State memory
-     - 1,969
+     - 1,967
      - 387
    * - Activation memory
-     - 1,338
+     - 1,303
      - 469
-   * - PCM FIFO and reset synchronizers
-     - 893
+   * - PCM FIFO, reset synchronizers, and 90 cells the census ties to no unit
+     - 879
      - 225
    * - Total synthesized
-     - 105,751
+     - 101,394
      - 30,512
 
 .. list-table::
@@ -115,38 +115,39 @@ Unnamed synthesized cells are counted with the unit of the registers that they f
      - After global route
      - Final
    * - Setup buffers (placement and repair)
-     - 82,125
-     - 81,797
-     - 81,797
+     - 78,741
+     - 14,670
+     - 14,670
    * - Logic rebuilt by setup repair
-     - 5,043
-     - 6,263
-     - 6,263
+     - 6,037
+     - 10,437
+     - 10,437
    * - Transition and load repair
-     - 11,140
-     - 11,333
-     - 11,333
+     - 9,926
+     - 39,822
+     - 39,978
    * - Hold repair
-     - 3,865
-     - 5,332
-     - 5,332
+     - 3,057
+     - 6,409
+     - 6,736
    * - Clock tree
-     - 2,839
-     - 2,839
-     - 2,839
+     - 2,846
+     - 2,846
+     - 2,846
    * - Port buffers
      - 90
      - 90
      - 90
    * - Total placed (taps and fill apart)
-     - 205,564
-     - 207,642
-     - 207,642
+     - 196,321
+     - 168,796
+     - 169,279
 
 The growth is repair of die-wide nets.
-The 41 macros take 22,928 added cells on their address and write-data pins, the MAC lanes 21,528, the weight bus from the 16 weight macros to the 64 lanes 16,807, and the scan enable to every flop 3,840.
+In the final layout of r99 the 41 macros take 17,813 added cells on their address and write-data pins, the MAC array 13,537, the control nets 9,465, the weight bus from the 16 weight macros to the 64 lanes 9,252, post-processing 7,693, and the scan enable to every flop 3,119 (r63: 22,928 on the macros, 21,528 in the lanes, 16,807 on the weight bus, 3,840 on the scan enable).
+After global routing, setup buffers with over 50 ps of slack are taken off unless a net of over 12 loads would be left, and the transition repair then rebuilds the long nets with fewer, wider-spaced repeaters on the routed layers; this cut the setup buffers from 81,797 (r63) to 14,670, while transition repair grew from 11,333 to 39,978.
 These nets run up to 500 um under a 70 ps transition limit at SS, which needs a repeater every 30 to 60 um, and the plan's allowance had assumed local wiring.
-Hold buffers, planned at under 4,000, end at 5,332 once the scan chains follow the leaves of the clock tree and the staging registers launch late, and 1,465 of them are on macro write-data and address pins, most on the state memory's single-cycle write data.
+Hold buffers, planned at under 4,000, end at 6,736 in r99 (5,332 in r63) once the scan chains follow the leaves of the clock tree and the staging registers launch late, and 1,667 of them are on macro write-data and address pins, most on the state memory's single-cycle write data.
 
 Decoding schedule
 -----------------

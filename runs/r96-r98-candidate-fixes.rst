@@ -98,7 +98,7 @@ Its layout equals r97's. The sign-off command was stopped after 69 minutes, befo
 
 and every other check that ran passed (lock, size, design, bench, structure, placement, coverage, crossings, equiv, grid, lvs, parasitics, corners, rtl, exceptions, constrained, sdc, macros, mutants).
 The reset-bypass pins that failed in r94 now pass the transition limit: the repair after global routing sees them with the case analysis lifted (commit 346ec69).
-The own checks all passed, ``make ring-reset-gates`` on both netlists from two starts each among them, and the hand-off views were built and read back, and ``make model-check`` passed on them (reset bound +0.04 to +0.17 ps).
+The own checks all passed, ``make ring-reset-gates`` on both netlists from two starts each among them, and the hand-off views were built and read back, and ``make model-check`` passed on them (reset bound +0.04 to +0.19 ps).
 
 The census shows why the drop rose: r98 placed 181,833 cells (r94: 167,124), with 23,546 setup buffers (r94: 8,805).
 The unbuffering after global routing took off 40,933 setup buffers with over 50 ps of slack, as in r94, but among them the buffers that split wide control nets, and the transition repair rebuilt those nets as chains of load buffers; setup after it read -180.9 ps from ``u_sequencer.select[3]`` through four such buffers in series (fan-outs 9 to 14), with 495 endpoints failing (r94: -98.6 ps, 236).

@@ -23,7 +23,7 @@ The record check was not applicable because the run wrote its 16 figures to ``ru
 
 The routed netlist was proved equivalent to the RTL (``make equiv``: ``EQUIVALENT``, exit 0, with ``scan_en`` and ``test_mode`` at 0 and the 41 macros compared at their pins).
 Every own check passed: four-state reset, floorplan, clock trunks (1,701 trunk nets, 28,833 um of trunk wire, 100.00% on M6 and M7), SLVT share 1.73%, the scan shift of all 72 chains, and the ring-reset test on both netlists in the project's simulator.
-After the run, ``make handoff`` built the 11 views and read each back (the GDS with 48 layers, each named in the kit's layer table), and ``make model-check`` passed at SS and FF, with the reset pins' raised checks within +0.08 to +0.16 ps of the flat reset bound.
+After the run, ``make handoff`` built the 11 views and read each back (the GDS with 48 layers, each named in the kit's layer table), and ``make model-check`` passed at SS and FF, with the reset pins' raised checks within +0.08 to +0.22 ps of the flat reset bound.
 ``make timing-summary`` and ``make bus-census`` were not run on r99.
 
 .. list-table::
