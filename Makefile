@@ -3,12 +3,13 @@ BUILD_DIR := $(CURDIR)/build
 
 include tools/tools.mk
 include tools/reset_proof.mk
+include tools/eco1.mk
 
 .DEFAULT_GOAL := all
 
 RTL_FILES := $(shell python3 scripts/design_files.py)
 
-.PHONY: census bus-census eco eco-once own-checks signoff signoff-command timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
+.PHONY: eco-src eco-synth census bus-census eco eco-once own-checks signoff signoff-command timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
 
 all: final
 
@@ -163,3 +164,32 @@ bus-census:
 		|| { tail -20 $(BUILD_DIR)/census/bus_census.log; echo "bus census: no trees of $(BUS_CENSUS_ODB)"; exit 1; }
 	python3 scripts/bus_census.py $(BUILD_DIR)/census/bus_nets.txt > $(BUILD_DIR)/census/bus_tables.txt
 	cat $(BUILD_DIR)/census/bus_tables.txt
+
+# functional ECO 1 (release 1.4): the frozen sources copied to the build folder with the patches of eco/
+# applied, then synthesized with the project's script
+ECO_DIR = $(BUILD_DIR)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_COPIED = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py tests/cases/*.* tests/cases/*/*))
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+$(ECO_DIR)/src.sha: FORCE
+	@mkdir -p $(dir $@)
+	@python3 scripts/content_stamp.py $@ $(ECO_PATCHES) $(ECO_COPIED)
+
+$(ECO_SRC)/applied: $(ECO_DIR)/src.sha
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	cp $< $@
+
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_DIR)/synth/inputs.sha: $(ECO_SRC)/applied FORCE
+	@mkdir -p $(dir $@)
+	@python3 scripts/content_stamp.py $@ $(ECO_RTL_FILES) tools/synth.tcl constraints/ncd.sdc
+
+$(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth/inputs.sha
+	$(ECO_SYNTH_RUN) > $(ECO_DIR)/synth/synth.log 2>&1 || (tail -40 $(ECO_DIR)/synth/synth.log; exit 1)
+
+eco-synth: $(ECO_DIR)/synth/synth.v

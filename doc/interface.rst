@@ -335,6 +335,11 @@ Protected registers can be read at any time, and counter writes and the write-1-
      - RW P
      - 0
      - Activation word address of the latent vector (bits 9 to 0)
+   * - 0x000A
+     - ``CLIPPED_SAMPLES``
+     - RW
+     - 0
+     - PCM samples saturated by requantization (see Clipped samples), wraps at 16 bits. Any write clears it. From release 1.4; up to release 1.3 the address is unmapped and reads 0.
    * - 0x0010 + s, s = 0 to 5
      - ``STAGE_SCALE[s]``
      - RW P
@@ -467,6 +472,17 @@ The store reads the same addresses back after the last layer.
 Writing call c to ``CALL_OPEN`` sets the fresh bit of c and drops c's pending packet without counting it.
 ``core_rst_n`` sets every fresh bit.
 
+Clipped samples
+~~~~~~~~~~~~~~~
+
+``CLIPPED_SAMPLES`` (from release 1.4) counts the PCM samples that the PCM layer's requantization saturated: a sample counts when (acc x mult + rnd(shift)) >>> shift lies outside -32768 to 32767, so that sat16 gives -32768 or +32767.
+A sample whose value before saturation is exactly -32768 or 32767 does not count, and saturation to int8 in ACT and GRU layers never counts.
+Samples are counted when they are requantized, before they enter the PCM FIFO, up to four in one ``core_clk`` cycle: the counter adds the number of clipped samples of that cycle, modulo 2^16.
+All clipped samples of a frame are counted before ``FRAMES_DONE`` counts that frame, so a read that sees the frame counted sees its clipped samples too.
+The count does not depend on ``m_axis``: samples that ``pcm_rst_n`` later discards, or that still wait in the PCM FIFO, are counted.
+``core_rst_n`` clears the counter, and the frame that the reset cuts adds nothing after it.
+Over one frame decoded with no counter write or reset, the counter grows by the number of samples of that frame's PCM packet that sat16 saturated, and by nothing else.
+
 Arithmetic
 ----------
 
@@ -539,7 +555,10 @@ Requests that meet
    * - ``FRAME_ERRORS``, ``OVERRUNS``, ``FRAMES_DONE``
      - Write and increment
      - The write wins. The counter reads 0 afterwards, and the event of that cycle is not counted.
-   * - ``FRAME_ERRORS``, ``OVERRUNS``, ``FRAMES_DONE``
+   * - ``CLIPPED_SAMPLES``
+     - Write and an increment of 1 to 4
+     - The write wins. The counter reads 0 afterwards, and none of the samples of that cycle is counted.
+   * - ``FRAME_ERRORS``, ``OVERRUNS``, ``FRAMES_DONE``, ``CLIPPED_SAMPLES``
      - Read and increment
      - The read returns the value before the increment.
    * - ``STATUS.REFUSED``
