@@ -1,6 +1,7 @@
 # equivalence of a netlist with the rtl: make equiv NETLIST=file.v, or a layout .odb
 
-EQUIV_DIR = $(BUILD_DIR)/equiv
+EQUIV_DIR ?= $(BUILD_DIR)/equiv
+EQUIV_STAGES ?= $(BUILD_DIR)/synth/stages
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1800
 EQUIV_TOP = ncd
@@ -31,7 +32,7 @@ EQUIV_JOB = python3 $(PROJECT_DIR)/tools/equiv_job.py job --work $(EQUIV_WORK) -
 	$(addprefix --liberty ,$(call equiv_cell_libs,LVT) $(call equiv_cell_libs,RVT) $(call equiv_cell_libs,SLVT) $(EQUIV_MACRO_LIBS)) \
 	$(addprefix --clock ,$(EQUIV_CLOCKS)) \
 	$(addprefix --constant ,$(EQUIV_CONSTANTS)) \
-	$(if $(wildcard $(BUILD_DIR)/synth/stages/hints.lec),--hints inputs/stages) \
+	$(if $(wildcard $(EQUIV_STAGES)/hints.lec),--hints inputs/stages) \
 	--wall $(EQUIV_WALL_S) --threads $(EQUIV_THREADS)
 
 # a layout database is first written out as Verilog without its physical-only cells
@@ -61,7 +62,7 @@ equiv: $(EQUIV_NETLIST) | $(EQUIV_DIR)/inputs
 		|| { tail -20 $(EQUIV_WORK)/ref.log; echo "equiv: the reference could not be written from the rtl"; exit 1; }
 	python3 $(PROJECT_DIR)/tools/equiv_job.py netlist $(EQUIV_NETLIST) $(EQUIV_WORK)/inputs/net.v \
 		--top $(EQUIV_TOP) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS))
-	$(if $(wildcard $(BUILD_DIR)/synth/stages/hints.lec),cp -r $(BUILD_DIR)/synth/stages $(EQUIV_WORK)/inputs/stages)
+	$(if $(wildcard $(EQUIV_STAGES)/hints.lec),cp -r $(EQUIV_STAGES) $(EQUIV_WORK)/inputs/stages)
 	$(EQUIV_JOB)
 
 	@echo "eqcheck --config job.yaml in $(EQUIV_WORK)"

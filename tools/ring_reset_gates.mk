@@ -7,7 +7,8 @@
 # are made in the build folder. A run passes only with exit 0 and the bench's pass line, so a crash, a
 # time-out, a missing tool or a failed build fails.
 
-RING_RESET_GATES_DIR = $(BUILD_DIR)/ring_reset_gates
+RING_RESET_GATES_DIR ?= $(BUILD_DIR)/ring_reset_gates
+RING_RESET_GATES_BENCH ?= $(PROJECT_DIR)/tb/ncd_tb.sv
 RING_RESET_GATES_NETLISTS ?= synth=$(BUILD_DIR)/synth/synth.v final=$(LAYOUT_RESULTS)/6_final.v
 RING_RESET_GATES_STARTS ?= 1 2
 RING_RESET_GATES_TEST = +test=ring_reset +seed=6 +period_ns=0.689
@@ -40,7 +41,7 @@ ring-reset-gates: ring-reset-gates-models
 		for start in $(RING_RESET_GATES_STARTS); do \
 			dir=$(RING_RESET_GATES_DIR)/$$name-$$start; \
 			rm -rf $$dir; mkdir -p $$dir; \
-			{ echo $$netlist; ls $(RING_RESET_GATES_DIR)/kit/*.v; printf '%s\n' $(RING_RESET_GATES_MACROS) $(PROJECT_DIR)/tb/ncd_tb.sv; } > $$dir/files.f; \
+			{ echo $$netlist; ls $(RING_RESET_GATES_DIR)/kit/*.v; printf '%s\n' $(RING_RESET_GATES_MACROS) $(RING_RESET_GATES_BENCH); } > $$dir/files.f; \
 			(cd $(PROJECT_DIR) && $(call ring_reset_gates_sim,$$dir,$$start) > $$dir/run.log 2>&1; echo $$? > $$dir/exit) & \
 			runs="$$runs $$name-$$start"; \
 		done; \

@@ -43,3 +43,4 @@ include $(PROJECT_DIR)/tools/summary.mk
 include $(PROJECT_DIR)/tools/handoff.mk
 include $(PROJECT_DIR)/tools/model_check.mk
 include $(PROJECT_DIR)/tools/ring_reset_gates.mk
+include $(PROJECT_DIR)/tools/clipped_review.mk
