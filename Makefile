@@ -9,7 +9,7 @@ include tools/eco1.mk
 
 RTL_FILES := $(shell python3 scripts/design_files.py)
 
-.PHONY: eco-src eco-synth census bus-census eco eco-once own-checks signoff signoff-command timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
+.PHONY: eco-src eco-synth eco1 eco1-route eco1-equiv own-checks-eco1 signoff-command-eco1 bench-eco1 census bus-census eco eco-once own-checks signoff signoff-command timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
 
 all: final
 
@@ -71,13 +71,16 @@ model-test:
 bench:
 	signoff run signoff/ncd.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD_DIR)/signoff/bench
 
+bench-eco1: eco-src
+	signoff run signoff/ncd_eco1.toml --only lock,design,bench -j 4 --out $(BUILD_DIR)/signoff/bench-eco1
+
 early: $(LAYOUT_RESULTS)/3_place.def
 	signoff run signoff/ncd.toml --early $(LAYOUT_RESULTS)/3_place.def -j 4 --out $(BUILD_DIR)/signoff/early
 
 check-floorplan: $(LAYOUT_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py $(LAYOUT_RESULTS)/3_place.def --config flow/config.mk --chains $(LAYOUT_RESULTS)/scan_chains.json
 
-ci: model-test bench reset-x reset-proof
+ci: model-test bench bench-eco1 reset-x reset-proof
 	$(MAKE) route
 	$(MAKE) eco-once
 	mkdir -p $(BUILD_DIR)/equiv
@@ -116,12 +119,20 @@ signoff:
 	$(MAKE) final
 	mkdir -p $(BUILD_DIR)/equiv
 	$(MAKE) equiv NETLIST=$(FINAL_NETLIST)
+	$(MAKE) eco1
+	$(MAKE) eco1-equiv
 	$(MAKE) -j2 signoff-command own-checks
+	$(MAKE) -j2 signoff-command-eco1 own-checks-eco1
 
 signoff-command:
 	signoff run signoff/ncd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) \
 		-D layout=$(LAYOUT_RESULTS) -D synth=$(BUILD_DIR)/synth --out $(SIGNOFF_OUT) > $(BUILD_DIR)/signoff.log 2>&1; \
 		status=$$?; tail -60 $(BUILD_DIR)/signoff.log; exit $$status
+
+signoff-command-eco1:
+	signoff run signoff/ncd_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) \
+		-D layout=$(ECO_RESULTS) -D synth=$(ECO_DIR)/synth --out $(BUILD_DIR)/signoff/eco1 > $(BUILD_DIR)/signoff_eco1.log 2>&1; \
+		status=$$?; tail -60 $(BUILD_DIR)/signoff_eco1.log; exit $$status
 
 # routed-timing ECO; eco-once skips a database that the ECO wrote itself
 eco:
@@ -193,3 +204,46 @@ $(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth/inputs.sha
 	$(ECO_SYNTH_RUN) > $(ECO_DIR)/synth/synth.log 2>&1 || (tail -40 $(ECO_DIR)/synth/synth.log; exit 1)
 
 eco-synth: $(ECO_DIR)/synth/synth.v
+
+# the ECO's layout: the changed registers' cones of the patched netlist copied into the base's final database
+ECO_RESULTS = $(BUILD_DIR)/flow/results/asap7/ncd/eco1
+ECO_LIBERTY = $(foreach flavour,LVT SLVT RVT,$(foreach group,AO_$(flavour)_SS_nldm_211120 OA_$(flavour)_SS_nldm_211120 \
+	SIMPLE_$(flavour)_SS_nldm_211120 INVBUF_$(flavour)_SS_nldm_220122,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group).lib.gz))
+
+$(ECO_RESULTS)/inputs.sha: FORCE
+	@mkdir -p $(dir $@)
+	@python3 scripts/content_stamp.py $@ $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.sdc \
+		$(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/scan_chains.json $(ECO_DIR)/synth/synth.v \
+		eco/cones.py eco/chains.py eco/eco1.tcl flow/routing_layers.tcl
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/inputs.sha
+	cp $(LAYOUT_RESULTS)/6_final.odb $(ECO_RESULTS)/start.odb
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/start.sdc
+	python3 eco/cones.py $(LAYOUT_RESULTS)/6_final.v $(ECO_DIR)/synth/synth.v $(ECO_RESULTS)/patch.tcl \
+		--liberty $(ECO_LIBERTY) --hold scan_en=0 test_mode=0 | tee $(ECO_RESULTS)/patch.txt
+	python3 eco/chains.py --tcl $(LAYOUT_RESULTS)/scan_chains.json $(ECO_RESULTS)/chains.tcl
+	$(ECO_LAYOUT_RUN) > /dev/null || { tail -30 $(BUILD_DIR)/flow/logs/asap7/ncd/eco1/5_5_eco1.log; exit 1; }
+	python3 eco/chains.py $(LAYOUT_RESULTS)/scan_chains.json $(ECO_RESULTS)/eco1_scan.txt $(ECO_RESULTS)/scan_chains.json
+
+eco1-route: final eco-synth
+	$(MAKE) $(ECO_RESULTS)/5_route.odb
+
+# fill, final report and GDS of the ECO's layout, and its start as DEF for the frozen check
+eco1: eco1-route $(LAYOUT_GDS_TECH)
+	$(ECO_LAYOUT_MAKE) KLAYOUT_TECH_FILE=$(LAYOUT_GDS_TECH) do-finish
+	$(ECO_LAYOUT_MAKE) KLAYOUT_TECH_FILE=$(LAYOUT_GDS_TECH) do-gds
+	test -f $(ECO_RESULTS)/start.def || (cd $(ECO_RESULTS) && ODB_FILE=start.odb DEF_FILE=start.def $(LAYOUT_SCRIPT) $(PROJECT_DIR)/flow/write_def.tcl > $(BUILD_DIR)/def_eco1_start.log 2>&1)
+
+# the ECO's final netlist against the patched RTL, and the project's own checks on the ECO's layout
+eco1-equiv:
+	mkdir -p $(ECO_DIR)/equiv
+	$(MAKE) equiv RTL_FILES="$(ECO_RTL_FILES)" EQUIV_DIR=$(ECO_DIR)/equiv NETLIST=$(ECO_RESULTS)/6_final.v
+
+own-checks-eco1:
+	$(MAKE) reset-x RESET_X_RTL="$(ECO_RTL_FILES)" RESET_X_DIR=$(ECO_DIR)/reset_x
+	python3 scripts/check_floorplan.py $(ECO_RESULTS)/6_final.def --config flow/config.mk --chains $(ECO_RESULTS)/scan_chains.json
+	python3 scripts/clock_trunks.py $(ECO_RESULTS)/6_final.def $(ECO_DIR)/clock_trunks.txt
+	python3 scripts/vt_share.py $(ECO_RESULTS)/6_final.v
+	python3 scripts/scan_shift.py $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.json --work $(ECO_DIR)/scan_shift --threads 4
+	$(MAKE) ring-reset-gates RING_RESET_GATES_DIR=$(ECO_DIR)/ring_reset_gates RING_RESET_GATES_BENCH=$(ECO_SRC)/tb/ncd_tb.sv \
+		RING_RESET_GATES_NETLISTS="synth=$(ECO_DIR)/synth/synth.v final=$(ECO_RESULTS)/6_final.v"

@@ -56,27 +56,25 @@
      );
    end
  
-@@ -571,6 +574,34 @@
+@@ -571,6 +574,32 @@
      end
    end
  
-+  // clipped samples: a PCM sample that sat16 saturated, flagged beside its stage 7 result and counted
-+  // at stage 8 over the first count_s[7] lanes
++  // clipped samples: a valid PCM sample that sat16 saturated, flagged beside its stage 7 result and
++  // counted at stage 8
 +  logic [3:0] clipped_s7;
 +  logic [2:0] clipped_now;
 +
 +  always_ff @(posedge clk) begin
 +    for (int k = 0; k < 4; k++) begin
-+      clipped_s7[k] <= (kind_s[6] == PCM) & ~fits[k];
++      clipped_s7[k] <= valid_s[6] & (kind_s[6] == PCM) & (3'(k) < count_s[6]) & ~fits[k];
 +    end
 +  end
 +
 +  always_comb begin
 +    clipped_now = '0;
 +    for (int k = 0; k < 4; k++) begin
-+      if (k < int'(pcm_arriving)) begin
-+        clipped_now = clipped_now + 3'(clipped_s7[k]);
-+      end
++      clipped_now = clipped_now + 3'(clipped_s7[k]);
 +    end
 +  end
 +

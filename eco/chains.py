@@ -1,0 +1,36 @@
+#!/usr/bin/env python3
+"""Scan chains of the ECO: as Tcl for the layout stage (--tcl), and after it, with each new flop in the chain
+of the flop that it follows."""
+import json
+import sys
+
+if sys.argv[1] == "--tcl":
+    chains = json.load(open(sys.argv[2]))
+    with open(sys.argv[3], "w") as handle:
+        handle.write(f"set eco_chain_limit {chains['limit']}\n")
+        for chain in chains["chains"]:
+            handle.write(f"set eco_chain_length({chain['index']}) {chain['length']}\n")
+            for flop in chain["flops"]:
+                handle.write(f"dict set eco_chain_of {{{flop}}} {chain['index']}\n")
+    sys.exit(0)
+
+start, insertions, output = sys.argv[1:4]
+chains = json.load(open(start))
+position = {}
+for chain in chains["chains"]:
+    for flop in chain["flops"]:
+        position[flop] = chain
+for line in open(insertions):
+    previous, flop = line.rstrip("\n").split("\t")
+    chain = position.get(previous)
+    if chain is None:
+        sys.exit(f"eco chains: {previous} is in no chain")
+    chain["flops"].insert(chain["flops"].index(previous) + 1, flop)
+    position[flop] = chain
+for chain in chains["chains"]:
+    chain["length"] = len(chain["flops"])
+    chain["inversions"] = chain["length"] % 2
+    if chain["length"] > chains["limit"]:
+        sys.exit(f"eco chains: chain {chain['index']} has {chain['length']} flops, over {chains['limit']}")
+json.dump(chains, open(output, "w"), indent=2)
+open(output, "a").write("\n")
