@@ -477,11 +477,13 @@ Clipped samples
 
 ``CLIPPED_SAMPLES`` (from release 1.4) counts the PCM samples that the PCM layer's requantization saturated: a sample counts when (acc x mult + rnd(shift)) >>> shift lies outside -32768 to 32767, so that sat16 gives -32768 or +32767.
 A sample whose value before saturation is exactly -32768 or 32767 does not count, and saturation to int8 in ACT and GRU layers never counts.
-Samples are counted when they are requantized, before they enter the PCM FIFO, up to four in one ``core_clk`` cycle: the counter adds the number of clipped samples of that cycle, modulo 2^16.
-All clipped samples of a frame are counted before ``FRAMES_DONE`` counts that frame, so a read that sees the frame counted sees its clipped samples too.
-The count does not depend on ``m_axis``: samples that ``pcm_rst_n`` later discards, or that still wait in the PCM FIFO, are counted.
+Clipped samples are counted in the core clock domain, up to four in one ``core_clk`` cycle, whatever ``m_axis`` does.
+The counter adds the number of clipped samples of that cycle, modulo 2^16.
+All clipped samples of a frame are counted before ``FRAMES_DONE`` counts that frame.
+A read of ``CLIPPED_SAMPLES`` that executes after a read of ``FRAMES_DONE`` has seen a frame counted includes every clipped sample of that frame, and can include samples of the frame that follows.
+Samples that ``pcm_rst_n`` later discards, or that still wait in the PCM FIFO, are counted.
 ``core_rst_n`` clears the counter, and the frame that the reset cuts adds nothing after it.
-Over one frame decoded with no counter write or reset, the counter grows by the number of samples of that frame's PCM packet that sat16 saturated, and by nothing else.
+Over one frame decoded with no counter write and no ``core_rst_n``, the counter grows by exactly the number of the frame's 640 samples that sat16 saturated, whether or not ``m_axis`` delivers them.
 
 Arithmetic
 ----------
@@ -557,7 +559,7 @@ Requests that meet
      - The write wins. The counter reads 0 afterwards, and the event of that cycle is not counted.
    * - ``CLIPPED_SAMPLES``
      - Write and an increment of 1 to 4
-     - The write wins. The counter reads 0 afterwards, and none of the samples of that cycle is counted.
+     - The write wins. The counter reads 0 afterwards, and the increment of that cycle (1 to 4 samples) is lost.
    * - ``FRAME_ERRORS``, ``OVERRUNS``, ``FRAMES_DONE``, ``CLIPPED_SAMPLES``
      - Read and increment
      - The read returns the value before the increment.
@@ -575,7 +577,7 @@ Requests that meet
      - Never meet. The sequencer is its only user, and a frame's store ends before the next frame's load starts.
    * - ``CONTROL.RUN``
      - Write of 0 while a frame is in progress
-     - The frame completes with its PCM packet, state store and count. No new frame starts. RUNNING stays 1 until the frame ends.
+     - The frame completes with its PCM packet, state store, and its counts in ``FRAMES_DONE`` and ``CLIPPED_SAMPLES``. No new frame starts. RUNNING stays 1 until the frame ends.
    * - Ring output
      - This node's response and a forwarded message
      - Never meet while the master keeps one request outstanding. A response starts only when no forwarded message is passing and then holds the output until its last word.
