@@ -20,12 +20,14 @@ Everything after this section gives release 1.2's figures unless it names r99. F
 * Drop: VDD 2.99% (20.9 mV at a macro clock buffer in the east of the band), VSS 2.54%, with the bump array of the specification; the VDD figure leaves 0.013 points of the 3% limit, so the chip's own grid must not add drop at the block's straps beyond what the bump model assumes.
 * GDS: the flow no longer draws the placement regions, and the read-back of r99's GDS finds 48 layers, each named in the kit's layer table; the chip's merge needs no layer left out.
 * Liberty models: the checks of the reset pins are raised to the flat requirement, and ``make model-check`` on r99's views reads them +0.09 to +0.22 ps pessimistic at SS and +0.08 to +0.16 ps at FF under the reset bound (release 1.2's models: 108 to 311 ps optimistic). Over all ports the largest optimism is 1.25 ps at SS (hold of ``scan_in[45]``) and 1.28 ps at FF (hold of ``scan_in[44]``), within the 2 ps bound, not traced. Each corner's model is written in a session that loads that corner's libraries alone.
+* Margins: besides the drop and transition figures above, the placed cells read 169,279 of the 170,000 target, and the flow's landing figure for setup is +2.8 ps (sign-off +21.2 ps). A layout change of a few percent in cells can cross these limits, as r98 crossed the drop limit at 181,833 cells.
 * Views: ``make handoff`` built the 11 views of r99 and read each back. The timing summary, the pin places and the clock-trunk figures below were not made again for r99, except the trunks: 1,701 trunk nets with 28,833 um of wire, 100.00% on M6 and M7.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every view from the final routed database of one layout into ``build/handoff``, and reads each back in the tool that takes it.
+It fails when a view is missing, empty or not read back.
 The delivered views are those of release 1.2 (commit 7d0eb33, layout run r63), built by ``make handoff`` on the release build r63 itself.
 The figures below name the run that made them: the views, the Liberty comparison, the timing summary, the clock trunks and the pin places are of r63, and figures that name r41 were not made again for r63.
 
@@ -207,21 +209,28 @@ The views of r63 read back as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 16 22 62
 
    * - View
+     - Read back by
      - Read-back on r63
    * - GDS
+     - KLayout
      - Opens with top cell ``ncd`` and 154 cells, and draws all 18 checked layers (M1 to M9 and V0 to V8). Its extent is the die, 511.56 x 341.82 um. The delivered file also holds the 26 placement-region outlines of the floorplan on layer 31/0, inside the die, and so fails the read-back, which accepts only the layers that the kit's layer map and layer properties name. That layer must be left out of the chip's merge. Merged again from the final DEF of r63 by the flow that leaves the regions out, the GDS reads back with 48 layers, each named by the kit, and has the same shape count and extent as the delivered file on every one of them.
    * - Netlist
+     - The layout tool (linked), OpenSTA (timing reads)
      - Links to the cell and macro abstracts with 512,210 instances, 304,527 of them fill, tap or decap, with VDD and VSS on each
    * - LEF and Liberty
+     - The layout tool, linking the block as a macro in a wrapper
      - Link together as one instance in a wrapper, 511.56 x 341.82 um, with 328 signal pins on the edges (84 on M4, 108 on M5, 60 on M6, 76 on M7) and VDD and VSS on M8 and M9
    * - Liberty, SS and FF
+     - The layout tool, with the LEF in the same wrapper
      - 328 pins with capacitance, clocks ``core_clk``, ``pcm_clk`` and ``ring_clk``, 153 inputs with setup checks (150 with hold), 163 outputs with clock arcs, and 9 ports listed as untimed (``test_mode`` and ``s_axis_tdata[63:56]``)
    * - SDC, both modes
+     - OpenSTA on the logic netlist
      - Three clocks on the logic netlist, with no unmatched object
    * - SPEF, every corner
+     - OpenSTA
      - No driver with loads left unannotated (1,580 drivers without loads have no wire)
 
 Two reports go with the views.

@@ -226,7 +226,8 @@ The relief rounds after global routing (``r42-r63-overflow.rst``) were kept, bec
      - 0
      - +9.6
 
-Seed 2 ends with one edge over capacity, so the relief does not reach zero on every placement; the release draws seed 1.
+Seed 2 ends with one edge over capacity, which would fail the landing checks, so the relief does not reach zero on every placement; the release draws seed 1.
+These seeds were not run again with the flow of r99.
 Seeds 2 and 4 reach global routing with the post-processing pack address short by 31 and 33 ps after the tree stage, and setup repair after unbuffering then spends 15,000 to 16,000 buffers and still misses; the seeds of release 1.2 ranged from -15.5 to +23.8 ps at global route.
 
 After these, r95 left the scan flops free for sizing in the layout (the flops drive many of the long write-data and pair-register nets through one buffer): global routing came to 113,784 um2 of design area (r82: 113,078) at +5.1 ps, and the run was stopped there.

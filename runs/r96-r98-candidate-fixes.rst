@@ -24,6 +24,7 @@ The worst path runs from the core reset synchronizer's last register, ``u_core_r
    slack -79.7 ps
 
 318 of the 849 worst paths from that register failed. In r94 the register stood at (224, 172) um with its clock at 404 ps, and its worst path had +42.1 ps; in r96 it stood at (258, 127) um with its clock at 462 ps.
+A change of the ring node's clock gates thus moved one register and cost 80 ps, so the layout's timing depends on where placement puts a few registers; the reset register's tree clock (below) removes this for that register alone.
 The other failures (to -71.0 ps) are short paths whose launch clocks arrive at 460 to 470 ps and capture clocks at 365 to 376 ps, the tree's usual spread.
 
 Sign-off's gate-level check of r96's synthesized netlist ran all four starts of the ring-reset test for six minutes without an end, where a passing run takes about 20 s; it was stopped. Ungating the ring node does not cure the hang, and commit 3c7cd0b gates it again.
@@ -37,6 +38,7 @@ A process that a netlist cannot reach never starts on an edge that another proce
 
 The same bench, test and seed on the same synthesized netlist in the project's simulator, two-state from a random start with the kit's cell models, pass with the RTL run's notes at the same times (3,718.003, 12,968.205, 14,733.003, 14,823.003 and 16,573.003 ns) and ``BENCH PASS``, in about 9 minutes.
 ``make ring-reset-gates`` now runs that test on the synthesized and the final netlist from two random starts each and stands in for the two pending items (``signoff/pending``); it was seen to fail on a copy of the synthesized netlist in which the inverter on ``ring_out_valid`` is a buffer (errors from 138 ns on, ``ring_out word c60a without a start word``).
+This stand-in covers that one test and its start-state model, not the other eleven tests, which sign-off's gate-level runs pass.
 
 E1, r97 and r97b: the reset register's clock
 --------------------------------------------

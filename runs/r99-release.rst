@@ -2,9 +2,10 @@ Release 1.3: run r99
 ====================
 
 Release 1.3 is commit db0838b (area and power recovery). It is not signed off: its verdict is ``SIGNOFF OPEN``, with the cell area goal and the gate-level ring-reset runs on the pending list. Release 1.2 (commit 7d0eb33, run r63) stays the signed-off release.
+Against release 1.2, release 1.3 brings clock gates from synthesis, unbuffering after global routing that keeps the buffers of wide nets, the core reset register clocked from the tree, a GDS with the kit's layers only, Liberty models whose reset checks are never optimistic, and the bus census (``r66-r93-area-power.rst``, ``r96-r98-candidate-fixes.rst``).
 
 Run r99 is ``make signoff THREADS=8 SIGNOFF_JOBS=10`` in a clean checkout of commit db0838b with an empty build folder, beside a CI run of the same commit (``.ci/run`` with an empty home folder, passed in 1,797 s): synthesis with clock gates, every layout stage to GDS, the equivalence check of the routed netlist, and the whole sign-off command with ``--record`` (``signoff/pending`` is not empty) beside the project's own checks.
-It took 89 min (5,357 s) on one machine of 15 cores; the gate-level runs that hang until their 2 ms watchdog take about an hour of it.
+It took 89 min (5,357 s) on one machine of 15 cores, about 7 of them to GDS; the gate-level runs that hang until their 2 ms watchdog take about an hour of it.
 Its layout equals X1's at every stage from the tree on (``r96-r98-candidate-fixes.rst``).
 
 .. code-block:: text
@@ -92,6 +93,7 @@ Notes on the figures:
 * The landing checks' figure of the routed database read +2.8 ps of setup and the routed ECO, on extracted wires, +20.6 ps, against +21.2 ps at sign-off; the difference between the two flow figures was not traced.
 * The worst data transition, 69.65 ps at ``load_slew112299/A`` at SS, passes the 70 ps limit by 0.35 ps.
 * The area goal is missed by 728 um2; scan flops take about 11,200 um2 and the rest is synthesized logic and repeaters under the 70 ps transition limit (the attempts are in ``r66-r93-area-power.rst``). Keeping the buffers of wide nets in the unbuffering cost 188 um2 over r94 and saved 12,554 cells and the drop limit over r98.
+* The placed cells are about twice the plan's 80,000. The remaining repeaters are mostly transition buffers on the macro write buses, the weight bus and the MAC array (census below).
 
 Cells by stage and kind (``make census`` on r99):
 

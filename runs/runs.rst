@@ -580,3 +580,30 @@ r32 to r38 are recorded in ``r32-r38-westmost-channel.rst``, r39 to r41 in ``r39
      - 0 after 1 round
      - 0
      - 169,279 cells, 25,728 um2
+
+Unit assertion checks
+---------------------
+
+The assertions of the activation unit, the PCM FIFO, the ring node, the register file and post-processing wait for the first reset of their clock domain.
+Two of them, in post-processing, hold the order of descriptors and drains that it needs from the sequencer (``r63-release.rst``).
+
+``make assertion-break`` is their negative test, with a bench for each unit in ``tests/``.
+A control run that keeps the unit's rules must pass, each broken run must stop on the one assertion that guards the rule it breaks, and a run that breaks the rules from a random start before the first reset must pass with each of eight seeds.
+The check fails on a build failure, a crash, a time-out, a run that does not reach its end, or an assertion of these units that no broken run has seen fire.
+``make staging-break`` is the register file's part alone, for the staged-write assertion.
+The commit of the run that gave the following figures was not recorded.
+15 of 15 broken runs stopped on the one assertion that guards their rule, among them a drain one cycle after a descriptor enters an empty queue and two layers of different shift drained back to back.
+The 5 control runs passed, and no assertion fired in the runs that break the rules from a random start before the first reset (8 seeds a unit).
+
+``make reset-proof`` proves by k-induction, unit by unit and with every register but the reset flags starting arbitrary, that no unit assertion can fail before the first reset of its clock domain.
+It fails on an undecided or timed-out proof, and was seen to fail with a flag dropped from a property or starting at 1.
+It is part of CI and passed for every unit in the CI run of commit db0838b beside r99.
+The proof runs on a rewritten copy of each unit, because the formal front end takes no ``|->``, ``|=>`` or ``$stable`` in an assertion.
+The rewrite is equal or stricter by construction and is covered by its unit tests (``tests/test_reset_proof.py``), not proved, and the proof is cycle-based, so races at a clock edge are not covered.
+
+Run times
+---------
+
+CI (``.ci/run``) took 1,797 s at release 1.3 (commit db0838b) beside the release build r99, with an empty home folder, and 1,691 s at release 1.2 (commit 7d0eb33) beside r63.
+The mutant check is its longest step (976 s in a bench run on 3 cores of this testbench), then the layout flow through the routed ECO (about 6 minutes on 8 threads in r63), the bench and coverage runs (133 and 136 s in the same bench run) and the equivalence check (about a minute).
+The release builds are timed in their records (``r63-release.rst``, ``r99-release.rst``).
