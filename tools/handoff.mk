@@ -2,6 +2,9 @@
 # HANDOFF_DIR can lie outside BUILD_DIR, so that a layout is only read from there
 
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+# the views of release 1.4 are the ECO's layout, its own flow variant
+HANDOFF_RESULTS ?= $(LAYOUT_RESULTS)
+HANDOFF_VARIANT ?= base
 HANDOFF_READ = $(HANDOFF_DIR)/read
 HANDOFF_MODES = func shift
 HANDOFF_SPEF_CORNERS = SS TT FF
@@ -21,7 +24,7 @@ HANDOFF_STA_LIBS = $(foreach flavour,LVT RVT SLVT,$(call equiv_cell_libs,$(flavo
 HANDOFF_STA = sta -no_init -no_splash -exit
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-HANDOFF_LAYOUT_RUN = $(LAYOUT_MAKE) run HANDOFF_DIR=$(HANDOFF_DIR) \
+HANDOFF_LAYOUT_RUN = $(LAYOUT_MAKE) run FLOW_VARIANT=$(HANDOFF_VARIANT) HANDOFF_DIR=$(HANDOFF_DIR) \
 	LOG_DIR=$(HANDOFF_DIR)/logs REPORTS_DIR=$(HANDOFF_DIR)/logs OBJECTS_DIR=$(HANDOFF_DIR)/logs
 
 HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF_DIR)/,ncd.v ncd_logic.v ncd.lef $(HANDOFF_SPEF_CORNERS:%=ncd_%.spef))
@@ -38,20 +41,20 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_READS))
 	python3 $(PROJECT_DIR)/scripts/check_handoff.py summary $(HANDOFF_DIR) --views $(HANDOFF_VIEWS) --reads $(HANDOFF_READS)
 
 # views
-$(HANDOFF_DIR)/ncd.gds: $(LAYOUT_RESULTS)/6_final.gds
+$(HANDOFF_DIR)/ncd.gds: $(HANDOFF_RESULTS)/6_final.gds
 	@mkdir -p $(dir $@)
 	rm -f $@
 	cp $< $@
 
 # a failed session removes every view it writes, so none is left looking up to date
-$(HANDOFF_LAYOUT_VIEWS) &: $(LAYOUT_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/handoff_views.tcl
+$(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/handoff_views.tcl
 	@mkdir -p $(HANDOFF_DIR)/logs
 	rm -f $(HANDOFF_LAYOUT_VIEWS)
 	$(HANDOFF_LAYOUT_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_views.tcl RUN_LOG_NAME_STEM=views \
 		HANDOFF_SPEF_CORNERS="$(HANDOFF_SPEF_CORNERS)" > /dev/null \
 		|| { rm -f $(HANDOFF_LAYOUT_VIEWS); tail -20 $(HANDOFF_DIR)/logs/views.log; echo "handoff: netlists, abstract or parasitics not written"; exit 1; }
 
-$(HANDOFF_MODES:%=$(HANDOFF_DIR)/ncd_%.sdc): $(HANDOFF_DIR)/ncd_%.sdc: $(LAYOUT_RESULTS)/6_final.odb \
+$(HANDOFF_MODES:%=$(HANDOFF_DIR)/ncd_%.sdc): $(HANDOFF_DIR)/ncd_%.sdc: $(HANDOFF_RESULTS)/6_final.odb \
 		$(HANDOFF_DIR)/ncd_SS.spef $(HANDOFF_DIR)/ncd_FF.spef $(PROJECT_DIR)/constraints/ncd.sdc $(PROJECT_DIR)/flow/handoff_sdc.tcl
 	rm -f $@
 	$(HANDOFF_LAYOUT_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_$* \
@@ -70,7 +73,7 @@ HANDOFF_RESETS = core_rst_n ring_rst_n pcm_rst_n
 HANDOFF_MODEL_WORK = $(HANDOFF_DIR)/timing_model
 
 $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF_DIR)/ncd_%.lib): $(HANDOFF_DIR)/ncd_%.lib: $(HANDOFF_MODEL_SDC) \
-		$(HANDOFF_DIR)/ncd_%.spef $(LAYOUT_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/handoff_timing_model.tcl \
+		$(HANDOFF_DIR)/ncd_%.spef $(HANDOFF_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/handoff_timing_model.tcl \
 		$(PROJECT_DIR)/scripts/raise_reset_checks.py
 	@mkdir -p $(HANDOFF_MODEL_WORK)
 	rm -f $@ $(HANDOFF_MODEL_WORK)/ncd_$*_written.lib $(HANDOFF_MODEL_WORK)/resets_$*.tsv
