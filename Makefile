@@ -1,6 +1,10 @@
 PROJECT_DIR := $(CURDIR)
 BUILD_DIR := $(CURDIR)/build
 
+# the hand-off views of release 1.4 come from the ECO's layout
+HANDOFF_RESULTS = $(BUILD_DIR)/flow/results/asap7/ncd/eco1
+HANDOFF_VARIANT = eco1
+
 include tools/tools.mk
 include tools/reset_proof.mk
 include tools/eco1.mk
