@@ -13,7 +13,7 @@ include tools/eco1.mk
 
 RTL_FILES := $(shell python3 scripts/design_files.py)
 
-.PHONY: eco-src eco-synth eco1 eco1-route eco1-equiv own-checks-eco1 signoff-command-eco1 bench-eco1 census bus-census eco eco-once own-checks signoff signoff-command timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
+.PHONY: clock-arrivals eco-src eco-synth eco1 eco1-route eco1-equiv own-checks-eco1 signoff-command-eco1 bench-eco1 census bus-census eco eco-once own-checks signoff signoff-command timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
 
 all: final
 
@@ -251,3 +251,11 @@ own-checks-eco1:
 	python3 scripts/scan_shift.py $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.json --work $(ECO_DIR)/scan_shift --threads 4
 	$(MAKE) ring-reset-gates RING_RESET_GATES_DIR=$(ECO_DIR)/ring_reset_gates RING_RESET_GATES_BENCH=$(ECO_SRC)/tb/ncd_tb.sv \
 		RING_RESET_GATES_NETLISTS="synth=$(ECO_DIR)/synth/synth.v final=$(ECO_RESULTS)/6_final.v"
+
+# late clock arrival at every core_clk flop of a final layout, its spread and the tree to each end:
+# make clock-arrivals ARRIVALS_VARIANT=base for the base
+ARRIVALS_VARIANT ?= eco1
+clock-arrivals:
+	$(LAYOUT_MAKE) FLOW_VARIANT=$(ARRIVALS_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/clock_arrivals.tcl \
+		RUN_LOG_NAME_STEM=clock_arrivals ARRIVALS_FILE=$(BUILD_DIR)/clock_arrivals_$(ARRIVALS_VARIANT).txt > /dev/null
+	cat $(BUILD_DIR)/clock_arrivals_$(ARRIVALS_VARIANT).txt
