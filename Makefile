@@ -13,7 +13,7 @@ include tools/eco1.mk
 
 RTL_FILES := $(shell python3 scripts/design_files.py)
 
-.PHONY: clock-arrivals eco-src eco-synth eco1 eco1-route eco1-equiv own-checks-eco1 signoff-command-eco1 bench-eco1 census bus-census eco eco-once own-checks signoff signoff-command timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
+.PHONY: signoff-side clock-arrivals eco-src eco-synth eco1 eco1-route eco1-equiv own-checks-eco1 signoff-command-eco1 bench-eco1 census bus-census eco eco-once own-checks signoff signoff-command timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
 
 all: final
 
@@ -113,20 +113,25 @@ own-checks: reset-x
 	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(LAYOUT_RESULTS)/scan_chains.json --work $(BUILD_DIR)/scan_shift --threads 4
 	$(MAKE) ring-reset-gates
 
-# the whole sign-off: every stage to GDS, equivalence, then the command and the project's own scripts side by
-# side. Where signoff/pending lists nothing, the command applies the release bars, which compare the figures
-# with runs/signoff.csv; otherwise it records them there. It takes only one of the two in a run.
+# the whole sign-off: every stage of the base to GDS and the ECO on it, then the command on the base beside
+# both equivalence checks and the base's own scripts, then the command on the ECO beside its own scripts.
+# Where signoff/pending lists nothing, the command applies the release bars, which compare the figures with
+# runs/signoff.csv; otherwise it records them there. It takes only one of the two in a run.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_OUT = $(BUILD_DIR)/signoff/full
 SIGNOFF_BARS = $(if $(strip $(shell grep -v '^\s*\(#\|$$\)' signoff/pending)),--record,--release)
 signoff:
 	$(MAKE) final
+	$(MAKE) eco1
+	$(MAKE) -j2 signoff-command signoff-side
+	$(MAKE) -j2 signoff-command-eco1 own-checks-eco1
+
+# beside the base's sign-off: both equivalence checks and the own checks of the base
+signoff-side:
 	mkdir -p $(BUILD_DIR)/equiv
 	$(MAKE) equiv NETLIST=$(FINAL_NETLIST)
-	$(MAKE) eco1
 	$(MAKE) eco1-equiv
-	$(MAKE) -j2 signoff-command own-checks
-	$(MAKE) -j2 signoff-command-eco1 own-checks-eco1
+	$(MAKE) own-checks
 
 signoff-command:
 	signoff run signoff/ncd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) \
@@ -241,7 +246,8 @@ eco1: eco1-route $(LAYOUT_GDS_TECH)
 # the ECO's final netlist against the patched RTL, and the project's own checks on the ECO's layout
 eco1-equiv:
 	mkdir -p $(ECO_DIR)/equiv
-	$(MAKE) equiv RTL_FILES="$(ECO_RTL_FILES)" EQUIV_DIR=$(ECO_DIR)/equiv NETLIST=$(ECO_RESULTS)/6_final.v
+	$(MAKE) equiv RTL_FILES="$(ECO_RTL_FILES)" EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_STAGES=$(ECO_DIR)/synth/stages \
+		NETLIST=$(ECO_RESULTS)/6_final.v
 
 own-checks-eco1:
 	$(MAKE) reset-x RESET_X_RTL="$(ECO_RTL_FILES)" RESET_X_DIR=$(ECO_DIR)/reset_x

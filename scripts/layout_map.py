@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Small picture of a placed or routed DEF: macros by kind, cell density, pins. Writes a PNG through ImageMagick."""
+"""Small picture of a placed or routed DEF: macros by kind, cell density, pins, and with a start DEF as third
+argument the cells that it lacks (an ECO's) in yellow. Writes a PNG through ImageMagick."""
 import os
 import re
 import subprocess
@@ -8,6 +9,20 @@ import sys
 import numpy as np
 
 def_file, png_file = sys.argv[1], sys.argv[2]
+start_names = None
+if len(sys.argv) > 3:
+    start_names = set()
+    with open(sys.argv[3]) as text:
+        inside = False
+        for line in text:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                found = re.match(r"\s*-\s+(\S+)\s", line)
+                if found:
+                    start_names.add(found.group(1))
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
 scale = 1.5
 
@@ -70,6 +85,11 @@ level = np.clip(density * 60, 0, 220).astype(np.uint8)
 empty = image.sum(axis=2) == 0
 for channel in range(3):
     image[..., channel] = np.where(empty, level, image[..., channel])
+if start_names is not None:
+    for name, master, x, y, orient in cells:
+        if name not in start_names and not master.startswith(("FILLER", "DECAP", "TAPCELL")):
+            row, column = min(height - 1, height - 1 - int(y * scale)), min(width - 1, int(x * scale))
+            image[max(0, row - 1):row + 2, max(0, column - 1):column + 2] = (250, 220, 30)
 for x, y in pins:
     image[max(0, height - 1 - int(y * scale) - 1):height - int(y * scale) + 1, max(0, int(x * scale) - 1):int(x * scale) + 2] = (230, 40, 40)
 
