@@ -479,6 +479,7 @@ Clipped samples
 A sample whose value before saturation is exactly -32768 or 32767 does not count, and saturation to int8 in ACT and GRU layers never counts.
 Clipped samples are counted in the core clock domain, up to four in one ``core_clk`` cycle, whatever ``m_axis`` does.
 The counter adds the number of clipped samples of that cycle, modulo 2^16.
+Seen at the ports, a counter write is never lost, the counter then holds only samples requantized after the write, and no sample is counted twice.
 All clipped samples of a frame are counted before ``FRAMES_DONE`` counts that frame.
 A read of ``CLIPPED_SAMPLES`` that executes after a read of ``FRAMES_DONE`` has seen a frame counted includes every clipped sample of that frame, and can include samples of the frame that follows.
 Samples that ``pcm_rst_n`` later discards, or that still wait in the PCM FIFO, are counted.
