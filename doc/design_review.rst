@@ -161,23 +161,23 @@ Two drive the register file and the post-processing unit cycle by cycle in four 
    * - E1
      - Low
      - The specification counts a sample "when it is requantized, before it enters the PCM FIFO", and a counter write meets an increment "in the same cycle". The count reaches the register two cycles after the requantized result, at the same edge at which the word completed by those samples is written into the PCM FIFO, so "before" is not met. Neither cycle is visible at a port, so a testbench cannot align a ring write to one.
-     - Open. The specification should tie the meeting rule to the counter's own update cycle and drop the order against the PCM FIFO.
+     - Fixed in the specification (section Clipped samples): samples count in the core clock domain whatever ``m_axis`` does, a write meets the counter's own increment, and the section states what the ports show of it.
      - ``make clipped-review``: the register-file testbench (a write and a read meeting increments of 1 to 4 at the counter) and the post-processing testbench (the count against the samples packed, every cycle)
    * - E2
      - Low
      - "Over one frame decoded with no counter write or reset, the counter grows by the number of samples of that frame's PCM packet that sat16 saturated." A frame whose packet ``pcm_rst_n`` cuts or drops has no whole packet, and its 640 samples still count. Whether "reset" includes ``pcm_rst_n`` and ``ring_rst_n`` is not stated.
-     - Open. The sentence should name ``core_rst_n`` and count the frame's samples whether or not ``m_axis`` delivers them.
+     - Fixed in the specification: the sentence names ``core_rst_n`` and counts the frame's 640 samples whether or not ``m_axis`` delivers them.
      - ``make clipped-review``, top-level pcm_reset test (10 frames of 640 counted samples each, with three packets cut by ``pcm_rst_n``)
    * - E3
      - Low
      - "A read that sees the frame counted sees its clipped samples too" holds only for a read of ``CLIPPED_SAMPLES`` that executes after the read of ``FRAMES_DONE``. That read can also include samples of the next frame, and a read in the other order has no bound.
-     - Open. The specification should give the order of the two reads and say that the next frame's samples can be included.
+     - Fixed in the specification: a read of ``CLIPPED_SAMPLES`` that executes after a read of ``FRAMES_DONE`` has seen the frame includes its samples, and can include the next frame's.
      - ``make clipped-review``, top-level tests (no count after ``FRAMES_DONE`` counts its frame, at least 40 cycles between a frame's last count and ``FRAMES_DONE``)
    * - E4
      - Medium
      - No case of the top-level testbench clips a PCM sample, so ``CLIPPED_SAMPLES`` stays 0 in every bench run (basic 8 frames, deep 6, core_reset 9, pcm_reset 10). The bench check and the mutant runs of sign-off therefore cannot see a fault of the counter.
-     - Open. A case needs a PCM layer whose mult and shift saturate some samples, with reads of 0x000A checked against the reference model.
-     - Top-level review testbench run without the held fit flags, which fails with "no frame clipped" on all four tests
+     - Fixed in the ECO's bench patch: the generated case clip (in the errors run) clips about 43% of samples at one gain and every word at another, and each frame's count is checked against the reference model and against its own PCM stream.
+     - Sign-off bench on the patched copy (the errors run), seen failing on copies where the increment beats a write and where lane 3 is not counted; the top-level review testbench without its held fit flags still fails with "no frame clipped", since its tests use the frozen cases
 
 The following cases showed no fault: a counter write meeting an increment of 1, 2, 3 and 4, and increments in the cycles before and after it; a read meeting an increment of 1 to 4; wrap from 0xFFFD by 4 to 0x0001; writes while running (never refused, and only 0x000A clears the counter); a frame that clips all 640 samples; count and PCM stream agreeing sample for sample, including values of exactly -32768 and 32767 before saturation (not counted), the widest product (mult -32768, shift 31), rounding at the limit, outputs past the step's sample count and PCM groups other than 0; int8 saturation in ACT and GRU layers (not counted); samples that ``pcm_rst_n`` discards (counted); a core reset in mid-frame, with a read in the first cycle after it (0) and no count from the cut frame afterwards; and the counter's value when ``FRAMES_DONE`` counts each frame.
 Each review testbench was seen to fail on a copy of the patched RTL with one fault put in: the increment winning over a write and the read returning the incremented value (register file), no clear on core reset (all three), limit values counted as clipped (post-processing), the valid, kind or sample-count term dropped from the clipped flags (post-processing and top level), and the count delayed by 64 cycles (post-processing and top level).
