@@ -13,7 +13,7 @@ include tools/eco1.mk
 
 RTL_FILES := $(shell python3 scripts/design_files.py)
 
-.PHONY: signoff-side clock-arrivals eco-src eco-synth eco1 eco1-route eco1-equiv own-checks-eco1 signoff-command-eco1 bench-eco1 census bus-census eco eco-once own-checks signoff signoff-command timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
+.PHONY: equiv-base signoff-side clock-arrivals eco-src eco-synth eco1 eco1-route eco1-equiv own-checks-eco1 signoff-command-eco1 bench-eco1 census bus-census eco eco-once own-checks signoff signoff-command timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
 
 all: final
 
@@ -123,15 +123,17 @@ SIGNOFF_BARS = $(if $(strip $(shell grep -v '^\s*\(#\|$$\)' signoff/pending)),--
 signoff:
 	$(MAKE) final
 	$(MAKE) eco1
-	$(MAKE) -j2 signoff-command signoff-side
-	$(MAKE) -j2 signoff-command-eco1 own-checks-eco1
+	status=0; \
+	$(MAKE) -k -j2 signoff-command signoff-side || status=1; \
+	$(MAKE) -k -j2 signoff-command-eco1 own-checks-eco1 || status=1; \
+	exit $$status
 
-# beside the base's sign-off: both equivalence checks and the own checks of the base
-signoff-side:
+# beside the base's sign-off, one after another: both equivalence checks and the own checks of the base
+signoff-side: equiv-base eco1-equiv own-checks
+
+equiv-base:
 	mkdir -p $(BUILD_DIR)/equiv
 	$(MAKE) equiv NETLIST=$(FINAL_NETLIST)
-	$(MAKE) eco1-equiv
-	$(MAKE) own-checks
 
 signoff-command:
 	signoff run signoff/ncd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) \

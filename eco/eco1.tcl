@@ -257,6 +257,35 @@ foreach inst [$block getInsts] {
     }
   }
 }
+proc eco_scan_next { net depth } {
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getName] == "SI" && [regexp {^SDFH} [[[$iterm getInst] getMaster] getName]] } {
+      return [list $net $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { [string match "scan_out*" [$bterm getName]] } {
+      return [list $net NULL]
+    }
+  }
+  if { $depth < 16 } {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [$master getName]] } {
+        foreach output [[$iterm getInst] getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            set found [eco_scan_next [$output getNet] [expr { $depth + 1 }]]
+            if { [lindex $found 0] != "NULL" } {
+              return $found
+            }
+          }
+        }
+      }
+    }
+  }
+  return [list NULL NULL]
+}
+
 set insertions [open $::env(RESULTS_DIR)/eco1_scan.txt w]
 foreach entry $eco_new_registers {
   lassign $entry name cell clock
@@ -277,12 +306,11 @@ foreach entry $eco_new_registers {
     }
   }
   [$inst findITerm SE] connect [[$best findITerm SE] getNet]
-  set previous_net [[$best findITerm QN] getNet]
-  set successor NULL
-  foreach iterm [$previous_net getITerms] {
-    if { [[$iterm getMTerm] getName] == "SI" } {
-      set successor $iterm
-    }
+  # hold buffers may stand between a chain flop and the next, so the new flop goes in just ahead of the
+  # next flop's scan input, or of the scan output port
+  lassign [eco_scan_next [[$best findITerm QN] getNet] 0] previous_net successor
+  if { $previous_net == "NULL" } {
+    error "eco: no scan successor of [$best getName]"
   }
   [$inst findITerm SI] connect $previous_net
   if { $successor != "NULL" } {
