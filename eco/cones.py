@@ -20,6 +20,7 @@ from netlist import Netlist, OUTPUT_PINS  # noqa: E402
 STATEFUL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fakeram|fakeregfile)")
 WIDTH = 1024
 MASK = (1 << WIDTH) - 1
+RARE = 64
 
 
 def database_name(name):
@@ -188,7 +189,11 @@ def main():
     for net in list(layout.netlist.drivers) + list(layout.netlist.inputs):
         kind = layout.source(net)
         if kind[0] == "pin" and not layout.is_leaf(kind[1]) and not layout.netlist.instances[kind[1]][0].startswith("TIE"):
-            known.setdefault(layout.word(net), net)
+            word = layout.word(net)
+            # a net that random words seldom set or clear (a wide decode, say) can match a different one
+            # that is as seldom set, so such nets are copied, not taken over
+            if RARE <= bin(word).count("1") <= WIDTH - RARE:
+                known.setdefault(word, net)
     gates = {}
     references = {}
 
