@@ -136,8 +136,33 @@ The testbench runs are those of the specification, section Verification.
      - Sign-off's gate-level runs of the ring-reset test hang on both netlists with clock gates from synthesis: the bench's process that releases an injected ring reset never starts in that check's simulator, though another process on the same edge runs (runs r94, r98, r99). Ungating the ring node did not change it (r96).
      - None in the design. The two items are pending with a ``tool:`` reason, and ``make ring-reset-gates`` runs the test on both netlists in the project's simulator in their place.
      - ``make ring-reset-gates`` (passes on r99 from two random starts on each netlist; fails on a synthesized netlist with the inverter on ``ring_out_valid`` made a buffer)
+   * - V8
+     - Medium
+     - The landing check in CI timed the routed database on global-route estimates: +2.8 ps of setup on r99's routed stage, where sign-off read +21.2 ps on extracted wires, so CI's verdict rested on an estimate about 18 ps more pessimistic than the wires.
+     - The landing check extracts the routed database and times it as sign-off does, and keeps the estimate beside it: +20.5 ps setup and +8.0 ps hold extracted, +2.8 and +7.9 estimated, on the rebuilt base's routed stage (equal to r99's).
+     - ``scripts/route_checks.py`` in CI (``route_figures.txt`` gives both figures)
+   * - V9
+     - Low
+     - The skew figure rose from 119 ps (r63) to 270 ps (r99) and was not traced.
+     - Traced on release 1.4's layout (``runs/r100-r101-eco1.rst``, section Skew): the late-arrival spread of the 29,981 ``core_clk`` flops is 305.0 ps, from the core reset register, clocked six buffers below the port on purpose (220.6 ps), to the codebook staging words behind their five-buffer delay chain (525.6 ps); without the reset register it is 183.4 ps. No limit bounds it.
+     - ``make clock-arrivals`` on both layouts
+   * - V10
+     - Low
+     - The derated timing summary and the bus census were not run on the release run.
+     - Both run on release 1.4's layout (``runs/r100-r101-eco1.rst``).
+     - ``make timing-summary``, ``make bus-census``
+   * - V11
+     - Low
+     - The README had grown past 250 lines, with run narratives, long open items and the table of views.
+     - The README keeps the design, the picture, the targets and release tables, one line an item and the test command; the rest moved to the integration notes and the run records.
+     - Reading
+   * - V12
+     - Low
+     - Comments in the clock-tree hook run to paragraphs of six lines, where the team writes labels and a sentence or two.
+     - The base flow is frozen in this job, so the hook stays; the ECO's scripts are written with labels and short notes.
+     - Reading
 
-V1 to V7 were found by tests and layout runs after the specification reviews.
+V1 to V7 were found by tests and layout runs after the specification reviews, and V8 to V12 in the review of release 1.3.
 
 IR drop could not be recomputed from the specification in the first review, because the kit gives M8 and M9 no resistance and no bump pitch was given.
 The specification now states the assumed bump array, and the IR check of the sign-off runs feeds each rail there (see the sign-off record of r15).

@@ -580,6 +580,33 @@ r32 to r38 are recorded in ``r32-r38-westmost-channel.rst``, r39 to r41 in ``r39
      - 0 after 1 round
      - 0
      - 169,279 cells, 25,728 um2
+   * - r100
+     - ECO development on a rebuilt base (commits 5bbd19e to abe825e)
+     - ECO stage, GDS, part of sign-off, own checks (``r100-r102-eco1.rst``)
+     - +10.7 (ECO flow, after repair)
+     - 0
+     - 8.0
+     - 0
+     - 0
+     - 653 cells added, 176 removed
+   * - r101
+     - 1c19fae (release 1.4), clean checkout, ``make signoff``
+     - base and ECO to GDS and sign-off (``r100-r102-eco1.rst``), base ``SIGNOFF OPEN``, ECO ``SIGNOFF FAIL``
+     - base +20.5 extracted (sign-off +21.2), ECO sign-off +15.0
+     - 0
+     - 8.0 (sign-off +7.7)
+     - 0 after 1 round
+     - 0
+     - base 169,279 cells; ECO 654 added, 176 removed, 25,770 um2
+   * - r102
+     - 3aaf62d, ECO in r100's build folder
+     - ECO to GDS, sign-off frozen, equiv, rtl, slack, electrical only
+     - +15.9 (ECO flow)
+     - 0
+     - 8.0
+     - 0
+     - 0
+     - 353 patch gates, 244 cells removed
 
 Unit assertion checks
 ---------------------
@@ -604,6 +631,6 @@ The rewrite is equal or stricter by construction and is covered by its unit test
 Run times
 ---------
 
-CI (``.ci/run``) took 1,797 s at release 1.3 (commit db0838b) beside the release build r99, with an empty home folder, and 1,691 s at release 1.2 (commit 7d0eb33) beside r63.
+CI (``.ci/run``) took 2,044 s at commit 1c19fae beside the release build r101 on a machine loaded to about 20 runnable threads, 1,797 s at release 1.3 (commit db0838b) beside the release build r99, with an empty home folder, and 1,691 s at release 1.2 (commit 7d0eb33) beside r63.
 The mutant check is its longest step (976 s in a bench run on 3 cores of this testbench), then the layout flow through the routed ECO (about 6 minutes on 8 threads in r63), the bench and coverage runs (133 and 136 s in the same bench run) and the equivalence check (about a minute).
-The release builds are timed in their records (``r63-release.rst``, ``r99-release.rst``).
+The release builds are timed in their records (``r63-release.rst``, ``r99-release.rst``, ``r100-r102-eco1.rst``).
