@@ -601,12 +601,12 @@ r32 to r38 are recorded in ``r32-r38-westmost-channel.rst``, r39 to r41 in ``r39
    * - r102
      - 3aaf62d, ECO in r100's build folder
      - ECO to GDS, sign-off frozen, equiv, rtl, slack, electrical only
-     - +15.9 (ECO flow)
+     - +15.9 (ECO flow; sign-off +21.2)
      - 0
      - 8.0
      - 0
      - 0
-     - 353 patch gates, 244 cells removed
+     - 730 cells added, 244 removed
 
 Unit assertion checks
 ---------------------
