@@ -74,7 +74,7 @@ The ECO's configuration failed:
 
 The cause is in ``eco/cones.py``: a net of the patched netlist was taken over from the layout because their random words were equal, and both were wide decodes of the register file's read that 1,024 random words never set, so equal words did not mean equal functions.
 The synthesized netlist passed the same bench, so the fault is the ECO's alone.
-``make eco1-equiv`` (eqcheck on the ECO's netlist against the patched RTL) gave no answer within its budget (exit 2): its hints are the patched synthesis's intermediate netlists, whose internal names the ECO's netlist, built on the base's synthesis, does not share, and without them it found no relation between the registers.
+``make eco1-equiv`` (the equivalence checker on the ECO's netlist against the patched RTL) gave no answer within its budget (exit 2): its hints are the patched synthesis's intermediate netlists, whose internal names the ECO's netlist, built on the base's synthesis, does not share, and without them it found no relation between the registers.
 The same check proves the patched synthesized netlist equal to the patched RTL in about a minute.
 Every own check passed on both layouts: four-state reset, floorplan (longest chain 450), clock trunks, SLVT share 1.73%, the scan shift of all 72 chains, and the ring-reset test on both netlists of each in the project's simulator.
 The ECO's 16 figures that r101 wrote to ``runs/signoff.csv`` are not committed, since they belong to the faulty netlist.
