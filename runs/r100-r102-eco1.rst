@@ -188,5 +188,5 @@ What failed or went unchecked
 * r101's ECO netlist is functionally wrong in five register bits (above), so release 1.4 is not delivered.
 * ``make eco1-equiv`` gives no answer on the ECO's netlists (exit 2), so the project's own equivalence check of the ECO does not pass; sign-off's equiv and rtl checks are the proofs that stand.
 * r102 has had only the sign-off checks named above.
-* CI took 2,044 s beside r101, over release 1.3's 1,797 s, on a machine loaded to about 20 runnable threads; it was not timed alone.
+* CI took 2,044 s beside r101 on a machine loaded to about 20 runnable threads, over release 1.3's 1,797 s; alone, at commit 10420d8 (the fix and these records), it passed in 1,304 s.
 * The bench's runs take 46 s together on the patched copy (sign-off aims at 40 s), most of it the wrap of the clip case.
