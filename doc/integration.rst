@@ -385,7 +385,7 @@ The Liberty models carry this bound as setup checks on both edges of each reset 
    * - ``pcm_rst_n``
      - ``pcm_clk``
      - The PCM read side. A packet in progress is abandoned without ``m_axis_tlast``, and the FIFO's contents and the rest of the frame are discarded through the flush handshake. Decoding goes on.
-     - Output restarts with the packet of the next frame
+     - Output restarts with the packet of the first frame taken after the flush handshake ends
 
 The interface specification, section Resets, gives the outcome of each reset at the ports in full.
 The chip's reset controller must hold ``test_mode`` at 0 in functional use, because ``test_mode`` = 1 bypasses the reset synchronizers.

@@ -195,7 +195,7 @@ A valid packet becomes the pending packet of its call.
    * - Call ID of 64 or more
      - Dropped, ``FRAME_ERRORS`` + 1
    * - A beat with ``s_axis_tlast`` = 0
-     - That beat and every beat up to and including the next beat with ``s_axis_tlast`` = 1 are dropped as one malformed packet, and ``FRAME_ERRORS`` + 1 once for it
+     - That beat and every beat up to and including the next beat with ``s_axis_tlast`` = 1 are dropped as one malformed packet, and ``FRAME_ERRORS`` + 1 once for it, at its first beat
 
 PCM packet
 ----------
@@ -234,12 +234,12 @@ A message is a run of consecutive words with ``valid`` = 1, with ``start`` = 1 o
      - len, the number of data words, 1 to 63
 
 Word 1 of a request is the start register address.
-A write carries len data words after it, for addresses addr, addr+1 and so on.
+A write carries len data words after it, for addresses addr, addr+1 and so on, wrapping from 0xFFFF to 0x0000.
 A read carries no data words.
 
-The response is ``{2'b11, RING_NODE, error, 3'b000, len}``, then the address echo, then len data words for a read (zeros where the error bit is set) and none for a write.
+The response is ``{2'b11, RING_NODE, error, 3'b000, len}``, where len is the request's, then the address echo, then len data words for a read (zeros where the error bit is set) and none for a write.
 The words of a response are contiguous.
-A response starts only once the whole answer is held in the node, so a read of len words returns about 3 ``core_clk`` cycles per word after the request ends (102 ring cycles from header to header for a 63-word read, 18 for a 4-word read).
+A response starts only once the whole answer is held in the node, so a read of len words returns about 4 ``core_clk`` cycles per word after the request ends (43 ``ring_clk`` cycles from request header to response header for a 63-word read, 11 for a 4-word read).
 A response is either correct with error = 0, or carries error = 1 and zero data.
 
 Rules of the ring:
@@ -364,7 +364,7 @@ Protected registers can be read at any time, and counter writes and the write-1-
      - ``WEIGHT_STAGE[i]``
      - RW P
      - not reset
-     - Staged weight row. Word i holds lane 2i in bits 7 to 0 and lane 2i+1 in bits 15 to 8.
+     - Staged weight row, 32 words at every ``LANES``. Word i holds lane 2i in bits 7 to 0 and lane 2i+1 in bits 15 to 8. Words ``LANES``/2 to 31 are kept and read back but not used.
    * - 0x0220
      - ``WEIGHT_COMMIT``
      - WO P
@@ -457,6 +457,7 @@ Decoding
 --------
 
 While ``CONTROL.RUN`` is 1, the sequencer serves pending calls in round-robin order, taking the lowest pending call ID above the last one served and wrapping.
+The call is chosen from the packets pending three ``core_clk`` cycles before the take, so a packet that arrives in those cycles waits for the next choice, unless it replaces the packet of the chosen call.
 After ``core_rst_n`` the first call served is the lowest pending ID.
 For each frame it takes the packet, gathers the latent vector into the 4 words at ``LATENT_ADDR``, loads the call's state, runs the layers, stores the state and adds 1 to ``FRAMES_DONE``.
 ``STATUS.BUSY`` is 1 from the take to the end of the store.
@@ -603,9 +604,9 @@ No port accepts a transfer while the logic behind it is in reset.
    * - Reset alone
      - Effect
    * - ``core_rst_n``
-     - The core stops at once. The frame in progress is lost and not counted. The pending table is emptied, every fresh bit is set, and the registers take their reset values. ``s_axis_tready`` is 0. On ``m_axis`` the packet in progress is completed: after the reset is seen on the read side, every further word of that packet is zero, up to word 160 with ``m_axis_tlast``. Packets that had not started on ``m_axis`` are dropped. Both FIFO pointers are then zeroed through the flush handshake, and the write side accepts nothing and the read side starts no packet until the handshake ends. A ring request outstanding at this node is answered with error = 1 (zeros for read data), and requests that arrive while the core is in reset get the same answer.
+     - The core stops at once. The frame in progress is lost and not counted. The pending table is emptied, every fresh bit is set, and the registers take their reset values. ``s_axis_tready`` is 0. A malformed packet in progress on ``s_axis`` ends, and beats after the release start a new packet. On ``m_axis`` the packet in progress is completed: after the reset is seen on the read side, every further word of that packet is zero, up to word 160 with ``m_axis_tlast``. Packets that had not started on ``m_axis`` are dropped. Both FIFO pointers are then zeroed through the flush handshake, and the write side accepts nothing and the read side starts no packet until the handshake ends. A ring request outstanding at this node is answered with error = 1 (zeros for read data). Requests that arrive while the core is in reset get the same answer, and so may a request whose header arrives at one of the first two rising edges of ``ring_clk`` after the release.
    * - ``pcm_rst_n``
-     - ``m_axis_tvalid`` is 0. A packet in progress on ``m_axis`` is abandoned without ``m_axis_tlast``. The write side discards the rest of the current frame's samples and what the FIFO holds, both pointers are zeroed through the flush handshake, and output restarts with the packet of the next frame once the read side has left reset. Decoding is not stalled by the discarded frame, and ``FRAMES_DONE`` still counts it.
+     - ``m_axis_tvalid`` is 0. A packet in progress on ``m_axis`` is abandoned without ``m_axis_tlast``. The write side discards the rest of the current frame's samples and what the FIFO holds, and both pointers are zeroed through the flush handshake. Output restarts with the packet of the first frame taken after the flush handshake ends, which is after the read side has left reset. Decoding is not stalled by the discarded frames, and ``FRAMES_DONE`` and ``CLIPPED_SAMPLES`` still count them.
    * - ``ring_rst_n``
      - The ring node and the ring side of its FIFOs are reset. ``ring_out_valid`` is 0, and messages being forwarded are cut. A request in progress is discarded without a response. Words of a burst write that reached the core before the reset may have been executed, so the master must rewrite the registers of that request. Core registers keep their values.
 
@@ -623,4 +624,4 @@ After release the ports accept their first transfer as follows.
    * - ``ring_in``
      - A start word is received if it arrives at the fourth rising edge of ``ring_clk`` after ``ring_rst_n`` is released or later. An earlier start word may be ignored, and then the words of its message are ignored too.
    * - ``m_axis``
-     - The first packet after ``pcm_rst_n`` is that of the next frame to start after the flush handshake. ``m_axis_tvalid`` stays 0 until then.
+     - The first packet after ``pcm_rst_n`` is that of the first frame taken after the flush handshake ends. ``m_axis_tvalid`` stays 0 until then.
