@@ -2,128 +2,309 @@
 """Per-net report of clock trunk wiring by layer from a routed DEF.
 
 A clock net is a trunk when none of its sinks is the clock pin of a register or a macro, that is, it lies
-above the last buffer-to-register level. Wire length is counted per routing layer from the ROUTED and NEW
-segments. Vias are left out, and so is pin access: a piece of wire below M6 shorter than PIN_ACCESS_UM,
-which joins a pin to the via stack above it. The check fails when any trunk has wire off M6 and M7, when a clock net has no
-routing, or when no trunk is found.
+above the last buffer-to-register level. Wire length is counted per routing layer from the ROUTED, FIXED and
+COVER segments, and vias add none. Only pin access is left out of a trunk's wire: the wire of an unbranched
+path that starts at a cell pin and climbs through its via stack to M6. The check fails when any trunk has
+wire off M6 and M7, when a clock net has no routing or a via it cannot place, or when no trunk is found.
 """
 import re
 import sys
+from collections import defaultdict
 
 ALLOWED = {"M6", "M7"}
-PIN_ACCESS_UM = 0.5
+TRUNK_LEVEL = 6
 REGISTER = re.compile(r"^(SDFH|SDFL|DFF|ASYNC_DFF|DHL|DLL)")
 MACRO = re.compile(r"^fake")
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+WIRING = {"ROUTED", "FIXED", "COVER"}
 
-def_file = sys.argv[1]
-report_file = sys.argv[2] if len(sys.argv) > 2 else None
 
-masters = {}
-nets = []
-section = None
-current = None
-units = 1000.0
-with open(def_file) as text:
-    for raw in text:
-        line = raw.strip()
-        if line.startswith("UNITS DISTANCE MICRONS"):
-            units = float(line.split()[3])
-        if line.startswith("COMPONENTS"):
-            section = "components"
-            continue
-        if line.startswith("END COMPONENTS"):
-            section = None
-            continue
-        if line.startswith("NETS") or line.startswith("SPECIALNETS"):
-            section = "nets" if line.startswith("NETS") else "special"
-            continue
-        if line.startswith("END NETS") or line.startswith("END SPECIALNETS"):
-            section = None
-            continue
-        if section == "components":
-            found = re.match(r"-\s+(\S+)\s+(\S+)", line)
-            if found:
-                masters[found.group(1)] = found.group(2)
-        elif section == "nets":
-            if line.startswith("- "):
-                current = {"name": line.split()[1], "pins": [], "clock": False, "wire": {}, "text": line}
-                nets.append(current)
-            elif current is not None:
-                current["text"] += " " + line
-            if current is not None and line.endswith(";"):
-                text_all = current["text"]
-                current["clock"] = "+ USE CLOCK" in text_all
-                current["pins"] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text_all.split("+")[0])
-                routing = text_all.split("+ ROUTED", 1)[1] if "+ ROUTED" in text_all else ""
-                routing = routing.split(";")[0]
-                for segment in re.split(r"\bNEW\b", routing):
-                    tokens = segment.split()
-                    if not tokens:
-                        continue
-                    layer = tokens[0]
-                    points = []
-                    for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment):
-                        last = points[-1] if points else (None, None)
-                        px = float(x) if x != "*" else last[0]
-                        py = float(y) if y != "*" else last[1]
-                        points.append((px, py))
-                    length = sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(points, points[1:])) / units
-                    if layer not in ALLOWED and length < PIN_ACCESS_UM:
-                        current["access"] = current.get("access", 0.0) + length
-                        continue
-                    current["wire"][layer] = current["wire"].get(layer, 0.0) + length
-                current = None
+def level(layer):
+    found = re.fullmatch(r"M(\d+)", layer)
+    return int(found.group(1)) if found else None
 
-trunks = []
-leaves = 0
-failures = []
-for net in nets:
-    if not net["clock"]:
-        continue
-    sink_is_register = False
-    for instance, pin in net["pins"]:
-        if instance == "PIN":
+
+def tokens_of(text):
+    return re.findall(r"\(|\)|[^\s()]+", text)
+
+
+def group(tokens, index):
+    """The values of the parenthesized group at index, and the index after it."""
+    close = tokens.index(")", index)
+    return tokens[index + 1:close], close + 1
+
+
+def via_layers(name, vias):
+    if name in vias:
+        return vias[name]
+    found = re.search(r"(\d)(\d)", name)
+    if found:
+        return {f"M{found.group(1)}", f"M{found.group(2)}"}
+    return set()
+
+
+def wiring(tokens, vias):
+    """Wires as (layer, start, end) and vias as (layer, other layer, point), in DEF units."""
+    wires = []
+    cuts = []
+    problems = []
+    index = 0
+    layer = None
+    point = None
+    expect_layer = False
+    active = False
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "+":
+            keyword = tokens[index + 1] if index + 1 < len(tokens) else ""
+            active = keyword in WIRING
+            expect_layer = active
+            index += 2
             continue
-        master = masters.get(instance.replace("\\", ""), masters.get(instance, ""))
-        if (REGISTER.match(master) and pin == "CLK") or (MACRO.match(master) and pin in ("clk", "wclk", "rclk")):
-            sink_is_register = True
+        if not active:
+            index += 1
+            continue
+        if token == "NEW":
+            expect_layer = True
+            index += 1
+            continue
+        if expect_layer:
+            layer = token
+            point = None
+            expect_layer = False
+            index += 1
+            continue
+        if token == ";":
             break
-    if sink_is_register:
-        leaves += 1
-        continue
-    total = sum(net["wire"].values())
-    if total == 0:
-        if net.get("access", 0.0) == 0:
-            failures.append(f"{net['name']}: trunk net has no routed wire")
+        if token == "TAPER":
+            index += 1
+        elif token in ("TAPERRULE", "STYLE", "MASK", "SHAPE"):
+            index += 2
+        elif token == "RECT":
+            values, index = group(tokens, index + 1)
+        elif token in ("(", "VIRTUAL"):
+            # a virtual connection moves to its point without wire
+            values, index = group(tokens, index + 1 if token == "VIRTUAL" else index)
+            x = float(values[0]) if values[0] != "*" else point[0]
+            y = float(values[1]) if values[1] != "*" else point[1]
+            if token == "(" and point is not None and (x, y) != point:
+                wires.append((layer, point, (x, y)))
+            point = (x, y)
+        elif token in ORIENTS:
+            index += 1
         else:
-            # short wire alone, with no stack up to M6: the net runs below the trunk layers
-            failures.append(f"{net['name']}: {net['access']:.2f} um below M6 and none on M6 or M7")
-        continue
-    on_layers = sum(length for layer, length in net["wire"].items() if layer in ALLOWED)
-    off_layers = sum(length for layer, length in net["wire"].items() if layer not in ALLOWED)
-    trunks.append((net["name"], total, on_layers, off_layers, net["wire"]))
+            others = via_layers(token, vias) - {layer}
+            if point is None or len(others) != 1:
+                problems.append(f"via {token} on {layer} has no known other layer")
+            else:
+                other = others.pop()
+                cuts.append((layer, other, point))
+                layer = other
+            index += 1
+    return wires, cuts, problems
 
-lines = ["net  wire_um  on_M6_M7_pct  by_layer"]
-for name, total, on_layers, off_layers, wire in sorted(trunks):
-    share = 100.0 * on_layers / total
-    layers = " ".join(f"{layer}:{length:.1f}" for layer, length in sorted(wire.items()))
-    lines.append(f"{name}  {total:.1f}  {share:.2f}  {layers}")
-    # judged on the wire off M6 and M7, since the share's division can round 100% down
-    if off_layers > 0:
-        failures.append(f"{name}: {share:.2f}% of {total:.1f} um on M6 and M7, {off_layers:.3f} um below")
-total_wire = sum(item[1] for item in trunks)
-total_on = sum(item[2] for item in trunks)
-summary = f"{len(trunks)} trunk nets, {leaves} leaf nets; trunk wire {total_wire:.1f} um, {100.0 * total_on / total_wire if total_wire else 0:.2f}% on M6 and M7"
-lines.append(summary)
-if report_file:
-    with open(report_file, "w") as out:
-        out.write("\n".join(lines) + "\n")
-print(summary)
-if not trunks:
-    failures.append("no clock trunk net found")
-for failure in failures[:20]:
-    print("FAIL " + failure)
-if failures:
-    print(f"CLOCK TRUNKS FAIL: {len(failures)} nets")
-    sys.exit(1)
-print("CLOCK TRUNKS PASS")
+
+def split_at_junctions(wires, cuts):
+    """Breaks each wire at every wire end or via that lies inside it, so branches meet at nodes."""
+    stops = defaultdict(set)
+    for layer, start, end in wires:
+        stops[layer].update((start, end))
+    for layer, other, point in cuts:
+        stops[layer].add(point)
+        stops[other].add(point)
+    pieces = []
+    for layer, start, end in wires:
+        inside = []
+        for point in stops[layer]:
+            if point in (start, end):
+                continue
+            cross = (end[0] - start[0]) * (point[1] - start[1]) - (end[1] - start[1]) * (point[0] - start[0])
+            if cross != 0:
+                continue
+            if min(start[0], end[0]) <= point[0] <= max(start[0], end[0]) and \
+                    min(start[1], end[1]) <= point[1] <= max(start[1], end[1]):
+                inside.append(point)
+        inside.sort(key=lambda point: abs(point[0] - start[0]) + abs(point[1] - start[1]))
+        chain = [start] + inside + [end]
+        pieces.extend((layer, a, b) for a, b in zip(chain, chain[1:]))
+    return pieces
+
+
+def pin_access(pieces, cuts, io_boxes, units):
+    """Pin access wire by layer, and the number of wire ends below the trunk layers that are not I/O pins."""
+    # a routed net ends only at its terminals, so an end of its wire below M6 is a cell pin or a block pin.
+    # The path from there up to its first point on M6 is pin access when it has no branch and never steps
+    # down a layer: the router's via stack, with the short offsets between vias that the track grids of the
+    # layers force. A path that meets a branch or steps down is counted in full.
+    edges = defaultdict(list)
+    for number, (layer, a, b) in enumerate(pieces):
+        length = (abs(a[0] - b[0]) + abs(a[1] - b[1])) / units
+        edges[(layer, a)].append((number, (layer, b), (layer, length)))
+        edges[(layer, b)].append((number, (layer, a), (layer, length)))
+    for number, (layer, other, point) in enumerate(cuts, start=len(pieces)):
+        edges[(layer, point)].append((number, (other, point), None))
+        edges[(other, point)].append((number, (layer, point), None))
+
+    left_out = defaultdict(float)
+    ends = 0
+    for node, links in list(edges.items()):
+        layer, point = node
+        if len(links) != 1 or level(layer) is None or level(layer) >= TRUNK_LEVEL:
+            continue
+        if not any(box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3] for box in io_boxes):
+            ends += 1
+        path = []
+        came_by = None
+        current = node
+        while True:
+            links = [link for link in edges[current] if link[0] != came_by]
+            if len(links) != 1 or len(edges[current]) > 2:
+                path = None
+                break
+            number, following, length = links[0]
+            if length is not None:
+                path.append(length)
+            elif level(following[0]) is None or level(following[0]) < level(current[0]):
+                path = None
+                break
+            came_by = number
+            current = following
+            if level(current[0]) is not None and level(current[0]) >= TRUNK_LEVEL:
+                break
+        for layer, length in path or []:
+            left_out[layer] += length
+    return left_out, ends
+
+
+def main():
+    def_file = sys.argv[1]
+    report_file = sys.argv[2] if len(sys.argv) > 2 else None
+
+    masters = {}
+    vias = {}
+    io_boxes = defaultdict(list)
+    nets = []
+    section = None
+    statement = []
+    units = 1000.0
+    with open(def_file) as text:
+        for raw in text:
+            line = raw.strip()
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            head = line.split()[0] if line else ""
+            if head in ("COMPONENTS", "NETS", "SPECIALNETS", "VIAS", "PINS"):
+                section = head.lower()
+                statement = []
+                continue
+            if head == "END":
+                section = None
+                continue
+            if section is None:
+                continue
+            if line.startswith("- "):
+                statement = [line]
+            elif statement:
+                statement.append(line)
+            if not statement or not line.endswith(";"):
+                continue
+            whole = " ".join(statement)
+            statement = []
+            if section == "components":
+                found = re.match(r"-\s+(\S+)\s+(\S+)", whole)
+                if found:
+                    masters[found.group(1)] = found.group(2)
+            elif section == "vias":
+                name = whole.split()[1]
+                layers = set(re.findall(r"\+\s*(?:RECT|POLYGON)\s+(\S+)", whole))
+                found = re.search(r"\+\s*LAYERS\s+(\S+)\s+\S+\s+(\S+)", whole)
+                if found:
+                    layers.update(found.groups())
+                vias[name] = {layer for layer in layers if level(layer) is not None}
+            elif section == "pins":
+                reach = [abs(float(value)) for value in
+                         re.findall(r"\+\s*LAYER\s+\S+\s+(?:SPACING\s+\S+\s+|DESIGNRULEWIDTH\s+\S+\s+)?"
+                                    r"\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", whole) for value in value]
+                size = max(reach) if reach else 0.0
+                found = re.search(r"\+\s*NET\s+(\S+)", whole)
+                for x, y in re.findall(r"\+\s*(?:PLACED|FIXED|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)", whole):
+                    if found:
+                        io_boxes[found.group(1)].append((float(x) - size, float(y) - size, float(x) + size, float(y) + size))
+            elif section == "nets":
+                name = whole.split()[1]
+                clock = "+ USE CLOCK" in whole
+                pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", whole.split("+")[0])
+                nets.append({"name": name, "clock": clock, "pins": pins, "text": whole if clock else ""})
+
+    trunks = []
+    leaves = 0
+    failures = []
+    for net in nets:
+        if not net["clock"]:
+            continue
+        sink_is_register = False
+        for instance, pin in net["pins"]:
+            if instance == "PIN":
+                continue
+            master = masters.get(instance.replace("\\", ""), masters.get(instance, ""))
+            if (REGISTER.match(master) and pin == "CLK") or (MACRO.match(master) and pin in ("clk", "wclk", "rclk")):
+                sink_is_register = True
+                break
+        if sink_is_register:
+            leaves += 1
+            continue
+
+        text = net["text"]
+        wires, cuts, problems = wiring(tokens_of(text[text.index("+"):] if "+" in text else ""), vias)
+        for problem in problems:
+            failures.append(f"{net['name']}: {problem}")
+        pieces = split_at_junctions(wires, cuts)
+        access, ends = pin_access(pieces, cuts, io_boxes[net["name"]], units)
+        wire = defaultdict(float)
+        for layer, a, b in pieces:
+            wire[layer] += (abs(a[0] - b[0]) + abs(a[1] - b[1])) / units
+        for layer, length in access.items():
+            wire[layer] -= length
+        wire = {layer: length for layer, length in wire.items() if length > 1e-9}
+        access = sum(access.values())
+        cells = sum(1 for instance, pin in net["pins"] if instance != "PIN")
+        if ends > cells:
+            failures.append(f"{net['name']}: {ends} wire ends below M6 for {cells} cell pins")
+        on_layers = sum(length for layer, length in wire.items() if layer in ALLOWED)
+        off_layers = sum(length for layer, length in wire.items() if layer not in ALLOWED)
+        total = on_layers + off_layers
+        if total <= 0:
+            failures.append(f"{net['name']}: trunk net has no routed wire")
+            continue
+        trunks.append((net["name"], total, on_layers, off_layers, access, wire))
+
+    lines = ["net  wire_um  on_M6_M7_pct  pin_access_um  by_layer"]
+    for name, total, on_layers, off_layers, access, wire in sorted(trunks):
+        share = 100.0 * on_layers / total
+        layers = " ".join(f"{layer}:{length:.1f}" for layer, length in sorted(wire.items()))
+        lines.append(f"{name}  {total:.1f}  {share:.2f}  {access:.3f}  {layers}")
+        # judged on the wire off M6 and M7, since the share's division can round 100% down
+        if off_layers > 0:
+            failures.append(f"{name}: {share:.2f}% of {total:.1f} um on M6 and M7, {off_layers:.3f} um below")
+    total_wire = sum(item[1] for item in trunks)
+    total_on = sum(item[2] for item in trunks)
+    total_access = sum(item[4] for item in trunks)
+    summary = (f"{len(trunks)} trunk nets, {leaves} leaf nets; trunk wire {total_wire:.1f} um, "
+               f"{100.0 * total_on / total_wire if total_wire else 0:.2f}% on M6 and M7; "
+               f"{total_access:.3f} um of pin access left out")
+    lines.append(summary)
+    if report_file:
+        with open(report_file, "w") as out:
+            out.write("\n".join(lines) + "\n")
+    print(summary)
+    if not trunks:
+        failures.append("no clock trunk net found")
+    for failure in failures[:20]:
+        print("FAIL " + failure)
+    if failures:
+        print(f"CLOCK TRUNKS FAIL: {len(failures)} nets")
+        sys.exit(1)
+    print("CLOCK TRUNKS PASS")
+
+
+main()
