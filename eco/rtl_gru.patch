@@ -93,7 +93,7 @@
  
      ncd_clock_gate u_gate (
        .clk        (clk),
-@@ -289,12 +292,17 @@
+@@ -289,12 +292,32 @@
    end
  
    // gru combine, stages 11 to 17
@@ -101,21 +101,36 @@
 -  logic [5:0]        read_index;
 +  logic [6:0]        read_unit;
 +  logic [6:0]        read_index;
-+  logic [63:0]       hidden_read;
++  logic [6:0]        read_next;
++  logic [127:0]      unit_select;
    logic signed [7:0] hidden_old;
-+  logic              copy_valid;
-+  logic [4:0]        copy_count;
  
 -  assign read_index = step_first_s[10] ? 6'd0 : read_unit;
 -  assign hidden_old = hidden_word[read_index[5:3]][8*read_index[2:0] +: 8];
-+  // the in-place copy below shares the word select, because no gru unit is at stage 10 while it runs
 +  assign read_index = step_first_s[10] ? 7'd0 : read_unit;
-+  assign hidden_read = hidden_word[copy_valid ? copy_count[4:1] : read_index[6:3]];
-+  assign hidden_old = hidden_read[8*read_index[2:0] +: 8];
++
++  // the unit to read is decoded a cycle ahead, so that the read of sixteen words starts at registers
++  assign read_next = !rst_n ? 7'd0
++                   : step_first_s[9] ? 7'd0
++                   : (valid_s[10] && kind_s[10] == GRU) ? read_index + 1'b1
++                   : read_unit;
++
++  always_ff @(posedge clk) begin
++    unit_select <= 128'd1 << read_next;
++  end
++
++  assert property (@(posedge clk) disable iff (!rst_n) reset_seen |-> unit_select == 128'd1 << read_index);
++
++  always_comb begin
++    hidden_old = '0;
++    for (int unit = 0; unit < 128; unit++) begin
++      hidden_old = hidden_old | ({8{unit_select[unit]}} & hidden_word[unit / 8][8 * (unit % 8) +: 8]);
++    end
++  end
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -385,6 +393,7 @@
+@@ -385,6 +408,7 @@
    logic [9:0] queue_ring_end [4];
    logic [3:0] queue_layer [4];
    logic       queue_last_group [4];
@@ -123,7 +138,7 @@
    logic [1:0] queue_write;
    logic [1:0] queue_read;
    logic [2:0] queue_count;
-@@ -419,6 +428,7 @@
+@@ -419,6 +443,7 @@
      logic [9:0] ring_end;
      logic [3:0] layer;
      logic       last_group;
@@ -131,7 +146,7 @@
  
      ncd_clock_gate u_gate (
        .clk        (clk),
-@@ -433,6 +443,7 @@
+@@ -433,6 +458,7 @@
        ring_end <= fifo_head.ring_end;
        layer <= fifo_head.layer;
        last_group <= fifo_head.last_group;
@@ -139,7 +154,7 @@
      end
  
      assign queue_out_addr[e] = out_addr;
-@@ -440,6 +451,7 @@
+@@ -440,6 +466,7 @@
      assign queue_ring_end[e] = ring_end;
      assign queue_layer[e] = layer;
      assign queue_last_group[e] = last_group;
@@ -147,7 +162,7 @@
    end
  
    always_ff @(posedge clk) begin
-@@ -464,8 +476,8 @@
+@@ -464,8 +491,8 @@
    // act and gru word packing, stage 18
    logic [63:0] pack_word;
    logic [9:0]  pack_addr;
@@ -158,7 +173,7 @@
    logic [2:0]  byte_position;
    logic [9:0]  address_now;
    logic [9:0]  address_next;
-@@ -473,9 +485,11 @@
+@@ -473,9 +500,11 @@
    logic        step_end;
    logic [63:0] merged_word;
  
@@ -172,7 +187,7 @@
    assign address_next = (address_now + 1'b1 == queue_ring_end[queue_read]) ? queue_ring_base[queue_read] : address_now + 1'b1;
    assign step_end = pack_last & queue_last_group[queue_read];
    assign emit = (kind_s[17] == ACT) ? pack_position[0] : ((unit_now[2:0] == 3'd7) | step_end);
-@@ -511,9 +525,36 @@
+@@ -511,9 +540,41 @@
      end
    end
  
@@ -180,9 +195,14 @@
 +  // the later groups of a gru step whose ring holds one vector read h(n-1) from the vector that the step
 +  // writes, so its words are written from the hidden store after its last group. pack_addr has wrapped to
 +  // the ring base by then, and the sequencer starts no other step until the commit.
-+  logic       copy_start;
-+  logic       copy_write;
-+  logic       copy_last;
++  logic        copy_start;
++  logic        copy_valid;
++  logic        copy_write;
++  logic        copy_last;
++  logic [4:0]  copy_count;
++  logic [63:0] copy_word;
++
++  assign copy_word = hidden_word[copy_count[4:1]];
 +
 +  assign copy_write = copy_valid & ~copy_count[0];
 +  assign copy_last = 4'(copy_count[4:1] + 1'b1) == pack_unit[6:3];
@@ -209,7 +229,7 @@
      end
    end
  
-@@ -526,17 +567,19 @@
+@@ -526,17 +587,19 @@
        if (pack_valid && kind_s[17] == GRU) begin
          pack_unit <= unit_now + 1'b1;
        end
@@ -226,7 +246,7 @@
 -    post_write_layer <= queue_layer[queue_read];
 -    hidden_update_index <= unit_now[5:3];
 +    post_write_addr <= copy_valid ? pack_addr : address_now;
-+    post_write_data <= copy_valid ? hidden_read : merged_word;
++    post_write_data <= copy_valid ? copy_word : merged_word;
 +    post_write_commit <= copy_valid ? copy_last : step_end;
 +    if (pack_valid) begin
 +      post_write_layer <= queue_layer[queue_read];
