@@ -8,6 +8,7 @@ HANDOFF_VARIANT = eco1
 include tools/tools.mk
 include tools/reset_proof.mk
 include tools/eco1.mk
+include tools/bench_lanes.mk
 
 .DEFAULT_GOAL := all
 
@@ -84,7 +85,7 @@ early: $(LAYOUT_RESULTS)/3_place.def
 check-floorplan: $(LAYOUT_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py $(LAYOUT_RESULTS)/3_place.def --config flow/config.mk --chains $(LAYOUT_RESULTS)/scan_chains.json
 
-ci: model-test bench bench-eco1 reset-x reset-proof
+ci: model-test bench bench-eco1 bench-lanes reset-x reset-proof
 	$(MAKE) route
 	$(MAKE) eco-once
 	mkdir -p $(BUILD_DIR)/equiv
@@ -231,7 +232,8 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/inputs.sha
 	cp $(LAYOUT_RESULTS)/6_final.odb $(ECO_RESULTS)/start.odb
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/start.sdc
 	python3 eco/cones.py $(LAYOUT_RESULTS)/6_final.v $(ECO_DIR)/synth/synth.v $(ECO_RESULTS)/patch.tcl \
-		--liberty $(ECO_LIBERTY) --hold scan_en=0 test_mode=0 | tee $(ECO_RESULTS)/patch.txt
+		--liberty $(ECO_LIBERTY) --hold scan_en=0 test_mode=0 > $(ECO_RESULTS)/patch.txt
+	cat $(ECO_RESULTS)/patch.txt
 	python3 eco/chains.py --tcl $(LAYOUT_RESULTS)/scan_chains.json $(ECO_RESULTS)/chains.tcl
 	$(ECO_LAYOUT_RUN) > /dev/null || { tail -30 $(BUILD_DIR)/flow/logs/asap7/ncd/eco1/5_5_eco1.log; exit 1; }
 	python3 eco/chains.py $(LAYOUT_RESULTS)/scan_chains.json $(ECO_RESULTS)/eco1_scan.txt $(ECO_RESULTS)/scan_chains.json
@@ -259,6 +261,7 @@ own-checks-eco1:
 	python3 scripts/scan_shift.py $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.json --work $(ECO_DIR)/scan_shift --threads 4
 	$(MAKE) ring-reset-gates RING_RESET_GATES_DIR=$(ECO_DIR)/ring_reset_gates RING_RESET_GATES_BENCH=$(ECO_SRC)/tb/ncd_tb.sv \
 		RING_RESET_GATES_NETLISTS="synth=$(ECO_DIR)/synth/synth.v final=$(ECO_RESULTS)/6_final.v"
+	$(MAKE) -k bench-lanes
 
 # late clock arrival at every core_clk flop of a final layout, its spread and the tree to each end:
 # make clock-arrivals ARRIVALS_VARIANT=base for the base

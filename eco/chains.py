@@ -4,10 +4,14 @@ of the flop that it follows."""
 import json
 import sys
 
+# the new flops may fill a chain up to the hand-off sheet's 500 flops, past the 450 that the stitch of the
+# start left as room
+LIMIT = 500
+
 if sys.argv[1] == "--tcl":
     chains = json.load(open(sys.argv[2]))
     with open(sys.argv[3], "w") as handle:
-        handle.write(f"set eco_chain_limit {chains['limit']}\n")
+        handle.write(f"set eco_chain_limit {LIMIT}\n")
         for chain in chains["chains"]:
             handle.write(f"set eco_chain_length({chain['index']}) {chain['length']}\n")
             for flop in chain["flops"]:
@@ -30,7 +34,8 @@ for line in open(insertions):
 for chain in chains["chains"]:
     chain["length"] = len(chain["flops"])
     chain["inversions"] = chain["length"] % 2
-    if chain["length"] > chains["limit"]:
-        sys.exit(f"eco chains: chain {chain['index']} has {chain['length']} flops, over {chains['limit']}")
+    if chain["length"] > LIMIT:
+        sys.exit(f"eco chains: chain {chain['index']} has {chain['length']} flops, over {LIMIT}")
+chains["limit"] = LIMIT
 json.dump(chains, open(output, "w"), indent=2)
 open(output, "a").write("\n")

@@ -53,6 +53,21 @@ def leaf_word(name):
     return random.Random(seed).getrandbits(WIDTH)
 
 
+def clock_gate(simulation, flop):
+    """The clock gate ahead of a register, through the clock buffers of a tree, or None for a clock port."""
+    net = simulation.netlist.instances[flop][1]["CLK"][0]
+    while True:
+        kind = simulation.source(net)
+        if kind[0] != "pin":
+            return None
+        cell, pins = simulation.netlist.instances[kind[1]]
+        if cell.startswith("ICG"):
+            return kind[1]
+        if not cell.startswith(("BUF", "HB")):
+            sys.exit(f"eco cones: {cell} {kind[1]} in the clock of {flop}")
+        net = pins["A"][0]
+
+
 class Simulation:
     def __init__(self, netlist, functions, held):
         self.netlist = netlist
@@ -169,18 +184,74 @@ def main():
     new_registers = sorted(patched_stateful - layout_stateful)
     removed_registers = sorted(name for name in layout_stateful - patched_stateful)
     for name in new_registers:
-        if not patched.netlist.instances[name][0].startswith("DFFHQN"):
-            sys.exit(f"eco cones: new {patched.netlist.instances[name][0]} {name} is not a plain flop")
+        if not re.match(r"(DFFHQN|ICG)", patched.netlist.instances[name][0]):
+            sys.exit(f"eco cones: new {patched.netlist.instances[name][0]} {name} is not a plain flop or clock gate")
 
+    # synthesis groups enabled registers under clock gates of its own, and a change anywhere can regroup them,
+    # so a gate of the layout pairs with the patched gate of its name only when both gate the same registers
+    def flops(simulation):
+        return {name for name, (cell, _) in simulation.netlist.instances.items() if re.match(r"(DFF|SDF)", cell)}
+
+    layout_flops = flops(layout)
+    patched_flops = flops(patched)
+    common = layout_flops & patched_flops
+    layout_gate = {name: clock_gate(layout, name) for name in layout_flops}
+    patched_gate = {name: clock_gate(patched, name) for name in patched_flops}
+    layout_sinks = {}
+    patched_sinks = {}
+    for name in common:
+        layout_sinks.setdefault(layout_gate[name], set()).add(name)
+        patched_sinks.setdefault(patched_gate[name], set()).add(name)
+    paired = {gate for gate in patched_sinks if gate is not None and layout_sinks.get(gate) == patched_sinks[gate]}
+    paired |= {gate for gate in set(patched_gate.values()) - set(patched_sinks) if gate in layout.netlist.instances
+               and gate not in layout_sinks}
+
+    def enable(simulation, gate):
+        pins = simulation.netlist.instances[gate][1]
+        return simulation.word(pins["ENA"][0]) | simulation.word(pins["SE"][0])
+
+    def next_state(simulation, name, gate, gate_enable):
+        data = simulation.word(simulation.netlist.instances[name][1]["D"][0])
+        if gate is None:
+            return data
+        held = MASK ^ leaf_word(f"pin:{name}:QN")
+        return (gate_enable & data) | (MASK ^ gate_enable) & held
+
+    # a register whose gate is unpaired and whose next state changed runs from the ungated clock, with the
+    # patched enable as a hold multiplexer ahead of D
     changed = []
+    reclocked = []
+    held_registers = {}
     for point, net in sorted(patched_points.items()):
-        if point[0] in new_registers:
-            if point[1] != "CLK":
-                changed.append((point, net))
-        elif point[0] == "port" and point[1].startswith("scan_out"):
+        instance, pin = point
+        if pin == "CLK" and (instance in patched_flops or instance in new_registers):
+            continue
+        if instance in new_registers:
+            gate = patched_gate.get(instance)
+            if pin == "D" and gate is not None and gate not in paired and gate not in new_registers:
+                held_registers[instance] = gate
+            changed.append((point, net))
+        elif instance == "port" and pin.startswith("scan_out"):
             continue
         elif point not in layout_points:
             sys.exit(f"eco cones: {point} has no counterpart in the layout")
+        elif instance in patched.netlist.instances and patched.netlist.instances[instance][0].startswith("ICG") \
+                and instance not in paired:
+            continue
+        elif instance in common and pin == "D" and (layout_gate[instance] != patched_gate[instance]
+                                                  or patched_gate[instance] not in paired and patched_gate[instance]):
+            old_gate, new_gate = layout_gate[instance], patched_gate[instance]
+            old_enable = None
+            if old_gate is not None:
+                old_enable = enable(patched if old_gate in paired else layout, old_gate)
+            new_enable = None if new_gate is None else enable(patched, new_gate)
+            if next_state(layout, instance, old_gate, old_enable) == next_state(patched, instance, new_gate, new_enable):
+                continue
+            if old_gate is not None:
+                reclocked.append(instance)
+            if new_gate is not None:
+                held_registers[instance] = new_gate
+            changed.append((point, net))
         elif layout.word(layout_points[point]) != patched.word(net):
             changed.append((point, net))
 
@@ -223,6 +294,7 @@ def main():
 
     # walk each changed cone; a gate's inputs are resolved before it is written
     pending = [net for _, net in changed]
+    pending += [patched.netlist.instances[gate][1]["ENA"][0] for gate in held_registers.values()]
     while pending:
         net = pending.pop()
         result = reference(net)
@@ -236,9 +308,19 @@ def main():
     for name in new_registers:
         cell, pins = patched.netlist.instances[name]
         clock = patched.source(pins["CLK"][0])
+        source = ""
+        if clock[0] == "pin" and patched.netlist.instances[clock[1]][0].startswith("ICG"):
+            gate = clock[1]
+            if gate in new_registers:
+                source = " gate:" + database_name(gate)
+            elif gate in paired:
+                source = " tree:" + database_name(layout.netlist.instances[gate][1]["GCLK"][0])
+            elif name not in held_registers:
+                sys.exit(f"eco cones: new register {name} behind gate {gate} is neither gated nor held")
+            clock = patched.source(patched.netlist.instances[gate][1]["CLK"][0])
         if clock[0] != "port":
-            sys.exit(f"eco cones: new register {name} is clocked from {clock}, not a clock port")
-        lines.append("  " + tcl(f"{database_name(name)} {cell} {clock[1]}"))
+            sys.exit(f"eco cones: new register {name} is clocked from {clock}, not a clock port or a new clock gate")
+        lines.append("  " + tcl(f"{database_name(name)} {cell} {clock[1]}{source}"))
     lines.append("}")
     lines.append("set eco_removed_registers {")
     for name in removed_registers:
@@ -256,18 +338,44 @@ def main():
             else:
                 words += [pin, reference(nets[0])]
         lines.append("  " + tcl(" ".join(words)))
+
+    # hold multiplexers: D = enable ? data : Q, with Q from the register's own QN
+    inverted = {}
+    for name, gate in sorted(held_registers.items()):
+        enable_reference = reference(patched.netlist.instances[gate][1]["ENA"][0])
+        if enable_reference not in inverted:
+            inverted[enable_reference] = f"{args.prefix}hold_enable_{len(inverted)}"
+            lines.append("  " + tcl(f"{inverted[enable_reference]} INVx1_ASAP7_75t_L A {enable_reference} Y out"))
+        index = sorted(held_registers).index(name)
+        output = "pin:" + database_name(name) + ":QN"
+        lines.append("  " + tcl(f"{args.prefix}hold_q_{index} INVx1_ASAP7_75t_L A {output} Y out"))
+        data = reference(patched.netlist.instances[name][1]["D"][0])
+        lines.append("  " + tcl(f"{args.prefix}hold_{index} AO22x1_ASAP7_75t_L A1 {enable_reference} A2 {data} "
+                                f"B1 new:{inverted[enable_reference]}:Y B2 new:{args.prefix}hold_q_{index}:Y Y out"))
     lines.append("}")
     lines.append("set eco_endpoints {")
     for point, net in changed:
         instance, pin = point
         target = "port:" + pin if instance == "port" else "pin:" + database_name(instance) + ":" + pin
-        lines.append("  " + tcl(f"{target} {reference(net)}"))
+        if instance in held_registers and pin == "D":
+            source = f"new:{args.prefix}hold_{sorted(held_registers).index(instance)}:Y"
+        else:
+            source = reference(net)
+        lines.append("  " + tcl(f"{target} {source}"))
+    lines.append("}")
+    lines.append("set eco_reclocked {")
+    for name in sorted(reclocked):
+        clock = patched.source(patched.netlist.instances[name][1]["CLK"][0])
+        if clock[0] == "pin":
+            clock = patched.source(patched.netlist.instances[clock[1]][1]["CLK"][0])
+        lines.append("  " + tcl(f"{database_name(name)} {clock[1]}"))
     lines.append("}")
     pathlib.Path(args.output).write_text("\n".join(lines) + "\n")
 
     registers = sorted({point[0] for point, _ in changed if point[0] != "port"})
     print(f"eco cones: {len(new_registers)} new registers, {len(removed_registers)} removed, "
-          f"{len(changed)} endpoints on {len(registers)} instances changed, {len(gates)} gates")
+          f"{len(changed)} endpoints on {len(registers)} instances changed, {len(gates)} gates, "
+          f"{len(held_registers)} registers held by multiplexer, {len(reclocked)} taken off their clock gates")
     for name in registers:
         pins = [point[1] for point, _ in changed if point[0] == name]
         print(f"  {name} {' '.join(pins)}")

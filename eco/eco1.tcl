@@ -50,9 +50,17 @@ proc eco_net { reference } {
   return $net
 }
 
-# new registers, as scan flops of the same drive
+# new registers, as scan flops of the same drive, and new clock gates as they are
 foreach entry $eco_new_registers {
   lassign $entry name cell clock
+  if { [string match "ICG*" $cell] } {
+    set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
+    set net [odb::dbNet_create $block "eco1_gclk_$name"]
+    $net setSigType CLOCK
+    [$inst findITerm GCLK] connect $net
+    lappend added $inst
+    continue
+  }
   regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $cell -> drive flavor
   set master [$db findMaster SDFHx${drive}_ASAP7_75t_${flavor}]
   set inst [odb::dbInst_create $block $master $name]
@@ -140,17 +148,21 @@ set report [open $::env(RESULTS_DIR)/eco1_removed.txt w]
 puts $report [join $removed \n]
 close $report
 
-# first places: the mean of the placed pins on each cell's nets, new neighbours after a few rounds
+# first places: the mean of the placed pins on each cell's nets, new neighbours after a few rounds, and
+# nets of any fanout for a cell that still has none
 foreach inst $added {
   set where([$inst getName]) {}
 }
-for { set pass 0 } { $pass < 8 } { incr pass } {
+foreach fanout {24 24 24 24 24 24 24 24 24 24 24 24 100000 100000 100000 100000} {
   foreach inst $added {
     set xs {}
     set ys {}
+    if { $fanout > 24 && [llength $where([$inst getName])] == 2 } {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] > 24 } {
+      if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] > $fanout } {
         continue
       }
       foreach other [$net getITerms] {
@@ -183,8 +195,9 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
-# only the new cells move; a start cell that a repair pushed aside goes back first
-proc eco_legalize { } {
+# only the new cells move; a start cell that a repair pushed aside goes back first. The first time, the
+# placer spreads the new cells from their first places into the free room among the locked start cells.
+proc eco_legalize { { spread 0 } } {
   global block start_insts
   set locked {}
   foreach inst [$block getInsts] {
@@ -202,6 +215,9 @@ proc eco_legalize { } {
       lappend locked $inst
     }
   }
+  if { $spread } {
+    global_placement -incremental
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -210,7 +226,7 @@ proc eco_legalize { } {
 }
 
 remove_fillers
-eco_legalize
+eco_legalize 1
 
 # clock from the nearest leaf of the new register's clock
 proc eco_distance { first second } {
@@ -219,23 +235,32 @@ proc eco_distance { first second } {
   return [expr { abs($x1 - $x2) + abs($y1 - $y2) }]
 }
 
+# a leaf that clocks a gate of the start comes early, to make up for the gate's tree, so a new register takes
+# a leaf that clocks registers alone
 set leaves {}
 foreach net [$block getNets] {
-  if { [string match "clknet_leaf_*" [$net getName]] } {
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        lappend leaves [list $net [$iterm getInst]]
-      }
+  if { ![string match "clknet_leaf_*" [$net getName]] } {
+    continue
+  }
+  set driver NULL
+  set gates 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [string match "ICG*" [[[$iterm getInst] getMaster] getName]] } {
+      incr gates
     }
   }
+  if { $driver != "NULL" && $gates == 0 } {
+    lappend leaves [list $net $driver]
+  }
 }
-foreach entry $eco_new_registers {
-  lassign $entry name cell clock
-  set inst [$block findInst $name]
+proc eco_clock_leaf { inst pattern } {
+  global leaves changed_nets
   set best NULL
   foreach leaf $leaves {
     lassign $leaf net driver
-    if { ![string match "*_$clock" [$net getName]] } {
+    if { ![string match $pattern [$net getName]] } {
       continue
     }
     set distance [eco_distance $inst $driver]
@@ -244,8 +269,138 @@ foreach entry $eco_new_registers {
       set best_distance $distance
     }
   }
+  if { $best == "NULL" } {
+    error "eco: no clock leaf $pattern for [$inst getName]"
+  }
+  set iterm [$inst findITerm CLK]
+  if { [$iterm getNet] != "NULL" } {
+    dict set changed_nets [[$iterm getNet] getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $best
+}
+
+# behind a clock gate of the start, the net that clocks the nearest register of that gate's tree
+proc eco_tree_leaf { inst root } {
+  global block start_insts
+  set nets [list [$block findNet $root]]
+  set best NULL
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      set master [[$other getMaster] getName]
+      if { [$iterm isOutputSignal] || ![dict exists $start_insts [$other getName]] } {
+        continue
+      }
+      if { [regexp {^(BUF|HB)} $master] } {
+        lappend nets [[$other findITerm Y] getNet]
+      } elseif { [regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] == "CLK" } {
+        set distance [eco_distance $inst $other]
+        if { $best == "NULL" || $distance < $best_distance } {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if { $best == "NULL" } {
+    error "eco: no register below $root for [$inst getName]"
+  }
   [$inst findITerm CLK] connect $best
 }
+
+# a new clock gate of a generated row (a new word of a store, say) takes its clock where the nearest gate
+# of the same row in the start does, so that its tree starts as early as its sibling's
+proc eco_sibling_gate { inst } {
+  global block start_insts
+  set best NULL
+  foreach other [$block getInsts] {
+    if { ![dict exists $start_insts [$other getName]] || ![string match "ICG*" [[$other getMaster] getName]] } {
+      continue
+    }
+    if { [regsub -all {\d+} [$other getName] "*"] != [regsub -all {\d+} [$inst getName] "*"] } {
+      continue
+    }
+    set distance [eco_distance $inst $other]
+    if { $best == "NULL" || $distance < $best_distance } {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+foreach entry $eco_new_registers {
+  lassign $entry name cell clock source
+  set inst [$block findInst $name]
+  if { [string match "gate:*" $source] } {
+    lappend gated([string range $source 5 end]) $inst
+  } elseif { [string match "tree:*" $source] } {
+    eco_tree_leaf $inst [string range $source 5 end]
+  } elseif { [string match "ICG*" $cell] && [eco_sibling_gate $inst] != "NULL" } {
+    set sibling [eco_sibling_gate $inst]
+    [$inst findITerm CLK] connect [[$sibling findITerm CLK] getNet]
+    set sibling_of($name) $sibling
+  } else {
+    eco_clock_leaf $inst "*_$clock"
+  }
+}
+
+# registers whose clock gate no longer serves them run from the ungated clock with a hold multiplexer
+foreach entry $eco_reclocked {
+  lassign $entry name clock
+  eco_clock_leaf [$block findInst $name] "*_$clock"
+}
+
+# each new clock gate drives its registers through leaf buffers of about 21 loads, as the tree builder
+# built for the gates of the start; the registers are split along the longer side of their box
+set root_master [$db findMaster BUFx6f_ASAP7_75t_SL]
+set leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set leaf_loads 21
+foreach gate [lsort [array names gated]] {
+  set points {}
+  foreach inst $gated($gate) {
+    lassign [$inst getLocation] x y
+    lappend points [list $x $y $inst]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set points [lsort -integer -index $axis $points]
+  set count [expr { ([llength $points] + $leaf_loads - 1) / $leaf_loads }]
+  set size [expr { ([llength $points] + $count - 1) / $count }]
+  # a root buffer beside the gate, as behind the gates of the start
+  set gate_inst [$block findInst $gate]
+  set root [odb::dbInst_create $block $root_master "eco1_clkbuf_0_[[[$gate_inst findITerm GCLK] getNet] getName]"]
+  [$root findITerm A] connect [[$gate_inst findITerm GCLK] getNet]
+  set trunk [odb::dbNet_create $block "eco1_clknet_0_[[[$gate_inst findITerm GCLK] getNet] getName]"]
+  $trunk setSigType CLOCK
+  [$root findITerm Y] connect $trunk
+  $root setLocation {*}[$gate_inst getLocation]
+  $root setPlacementStatus PLACED
+  lappend added $root
+  for { set index 0 } { $index < $count } { incr index } {
+    set group [lrange $points [expr { $index * $size }] [expr { ($index + 1) * $size - 1 }]]
+    set buffer [odb::dbInst_create $block $leaf_master "eco1_clkbuf_leaf_${index}_[$trunk getName]"]
+    set net [odb::dbNet_create $block "eco1_clknet_leaf_${index}_[$trunk getName]"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm Y] connect $net
+    foreach point $group {
+      [[lindex $point 2] findITerm CLK] connect $net
+    }
+    set group_xs [lmap point $group { lindex $point 0 }]
+    set group_ys [lmap point $group { lindex $point 1 }]
+    $buffer setLocation [expr { [tcl::mathop::+ {*}$group_xs] / [llength $group] }] \
+      [expr { [tcl::mathop::+ {*}$group_ys] / [llength $group] }]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+  }
+}
+eco_legalize
 
 # scan: after the nearest flop of the same clock, enable from that flop
 set chain_flops {}
@@ -289,6 +444,9 @@ proc eco_scan_next { net depth } {
 set insertions [open $::env(RESULTS_DIR)/eco1_scan.txt w]
 foreach entry $eco_new_registers {
   lassign $entry name cell clock
+  if { [string match "ICG*" $cell] } {
+    continue
+  }
   set inst [$block findInst $name]
   set best NULL
   foreach item $chain_flops {
@@ -330,15 +488,16 @@ foreach entry $eco_new_registers {
 }
 close $insertions
 
-# wires of every net whose pins changed go, and the router takes them again
-proc eco_route { } {
+# wires of every net whose pins changed go, and the router takes them again; after a repair on routed
+# wires, which takes off the wires of the nets that it changes, only those are routed
+proc eco_route { { all 1 } } {
   global block start_insts changed_nets
   set touched 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] != "SIGNAL" } {
+  foreach net [expr { $all ? [$block getNets] : {} }] {
+    set changed [dict exists $changed_nets [$net getName]]
+    if { [$net getSigType] != "SIGNAL" && !$changed } {
       continue
     }
-    set changed [dict exists $changed_nets [$net getName]]
     foreach iterm [$net getITerms] {
       if { ![dict exists $start_insts [[$iterm getInst] getName]] } {
         set changed 1
@@ -362,27 +521,29 @@ proc eco_route { } {
   report_worst_slack -min
 }
 
-global_connect
-eco_route
-orfs_write_db $::env(RESULTS_DIR)/eco1_routed.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/eco1_routed.sdc
-
 # repair of the new paths alone: start cells keep their masters, and only nets that touch new cells
 # take buffers
 proc eco_hold { value } {
-  global block start_insts
+  global block start_insts eco_reclocked
+  set moved [dict create]
+  foreach entry $eco_reclocked {
+    dict set moved [lindex $entry 0] 1
+  }
   foreach inst [$block getInsts] {
     if { [dict exists $start_insts [$inst getName]] } {
       $inst setDoNotTouch $value
     }
   }
+
+  # the nets of a register that changed its clock leaf may take hold buffers too
   foreach net [$block getNets] {
     if { [$net getSigType] != "SIGNAL" } {
       continue
     }
     set touches 0
     foreach iterm [$net getITerms] {
-      if { ![dict exists $start_insts [[$iterm getInst] getName]] } {
+      set name [[$iterm getInst] getName]
+      if { ![dict exists $start_insts $name] || [dict exists $moved $name] } {
         set touches 1
         break
       }
@@ -393,15 +554,56 @@ proc eco_hold { value } {
   }
 }
 
-global_route -start_incremental
+# the new cones are repaired for setup on placement parasitics ahead of the route, with a margin for the
+# wires to come, so that one route takes nearly every new cell, because a second route among repaired
+# cells of the crowded post-processing area does not converge
 eco_hold 1
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 0 -skip_pin_swap
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 20 -copy_registers any
 eco_hold 0
 eco_legalize
+
+global_connect
 eco_route
+orfs_write_db $::env(RESULTS_DIR)/eco1_routed.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/eco1_routed.sdc
+
+# last setup misses on the extracted wires: any cell off the clock tree may change to a master of the same
+# footprint, which keeps its place and its pins, so no wire changes
+proc eco_swap { } {
+  global block
+  foreach net [$block getNets] {
+    $net setDoNotTouch [expr { [$net getSigType] == "SIGNAL" }]
+  }
+  foreach inst [$block getInsts] {
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
+        set clock 1
+      }
+    }
+    $inst setDoNotTouch $clock
+  }
+  repair_timing -setup -setup_margin 10 -match_cell_footprint -sequence {size vt_swap} -skip_last_gasp
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+}
+eco_swap
+
+# hold on the extracted wires, with buffers on the nets of new cells, which the repair places itself
+global_route -start_incremental
+eco_hold 1
+repair_timing -hold -hold_margin 0
+eco_hold 0
+check_placement
+eco_route 0
 
 filler_placement $::env(FILL_CELLS)
 global_connect
