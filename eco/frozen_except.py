@@ -26,7 +26,10 @@ if any(kind == "ICG" for _, kind in new):
     registers.add("eco1_clkbuf_*")
 registers |= {group(name) for name in re.findall(r"^  \{\{(\S+)\}", section("eco_reclocked"), flags=re.M)}
 registers = sorted(registers)
-names = registers + sorted(line.strip() for line in open(removed) if line.strip())
+# a removed cell whose name holds an index is listed by its group, as a register is
+removed_names = {line.strip() for line in open(removed) if line.strip()}
+removed_names = {group(name) if "[" in name else name for name in removed_names} - set(registers)
+names = registers + sorted(removed_names)
 config_text = pathlib.Path(config).read_text()
 listed = "except = [" + ", ".join(f'"{name}"' for name in names) + "]"
 config_text, count = re.subn(r"^except = \[.*\]$", lambda _: listed, config_text, flags=re.M)
