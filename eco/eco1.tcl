@@ -94,6 +94,7 @@ foreach entry $eco_gates {
 # changed endpoints take their new cones; what then drives nothing goes
 set old_nets {}
 set changed_nets [dict create]
+set rewired_nets [dict create]
 foreach entry $eco_endpoints {
   lassign $entry target reference
   set fields [split $target :]
@@ -105,7 +106,9 @@ foreach entry $eco_endpoints {
     lappend old_nets [$old getName]
     dict set changed_nets [$old getName] 1
   }
-  $iterm connect [eco_net $reference]
+  set net [eco_net $reference]
+  $iterm connect $net
+  dict set rewired_nets [$net getName] 1
 }
 
 set removed {}
@@ -524,7 +527,7 @@ proc eco_route { { all 1 } } {
 # repair of the new paths alone: start cells keep their masters, and only nets that touch new cells
 # take buffers
 proc eco_hold { value } {
-  global block start_insts eco_reclocked
+  global block start_insts eco_reclocked rewired_nets
   set moved [dict create]
   foreach entry $eco_reclocked {
     dict set moved [lindex $entry 0] 1
@@ -535,12 +538,13 @@ proc eco_hold { value } {
     }
   }
 
-  # the nets of a register that changed its clock leaf may take hold buffers too
+  # the nets of a register that changed its clock leaf, and nets of the start that the patch took over
+  # for new loads, may take buffers too
   foreach net [$block getNets] {
     if { [$net getSigType] != "SIGNAL" } {
       continue
     }
-    set touches 0
+    set touches [dict exists $rewired_nets [$net getName]]
     foreach iterm [$net getITerms] {
       set name [[$iterm getInst] getName]
       if { ![dict exists $start_insts $name] || [dict exists $moved $name] } {
@@ -597,10 +601,21 @@ proc eco_swap { } {
 }
 eco_swap
 
-# hold on the extracted wires, with buffers on the nets of new cells, which the repair places itself
+# hold on the extracted wires, with buffers on the nets of new cells, which the repair places itself among
+# the start cells, locked so that none gives way
 global_route -start_incremental
 eco_hold 1
+set locked {}
+foreach inst [$block getInsts] {
+  if { [dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 repair_timing -hold -hold_margin 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 eco_hold 0
 check_placement
 eco_route 0
