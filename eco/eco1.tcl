@@ -573,10 +573,10 @@ eco_route
 orfs_write_db $::env(RESULTS_DIR)/eco1_routed.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/eco1_routed.sdc
 
-# last setup misses on the extracted wires: any cell off the clock tree may change to a master of the same
-# footprint, which keeps its place and its pins, so no wire changes
+# last setup misses on the extracted wires: any cell off the clock tree may change to a master of another
+# threshold voltage, which has the same outline and pins, so no cell moves and no wire changes
 proc eco_swap { } {
-  global block
+  global block start_insts
   foreach net [$block getNets] {
     $net setDoNotTouch [expr { [$net getSigType] == "SIGNAL" }]
   }
@@ -589,7 +589,17 @@ proc eco_swap { } {
     }
     $inst setDoNotTouch $clock
   }
-  repair_timing -setup -setup_margin 10 -match_cell_footprint -sequence {size vt_swap} -skip_last_gasp
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_timing -setup -setup_margin 10 -match_cell_footprint -sequence vt_swap -skip_last_gasp
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   foreach net [$block getNets] {
     $net setDoNotTouch 0
   }
