@@ -6,20 +6,21 @@ It holds 41 SRAM macros and, in layout run r63, 207,642 placed standard cells af
 It takes three asynchronous clocks and one reset per clock, and it meets 1.45 GHz on ``core_clk`` at the slow corner with the 15-year aging derates.
 Signals use M1 to M7, and M8 and M9 carry only the supply straps, which are the block's supply pins.
 What the ports do is given in the interface specification, and the port budgets, the floorplan and the power grid in the specification.
-The timing, clock, drop and power figures below come from the whole sign-off run r63 of release 1.2, which passed, unless another run is named; the next two sections give releases 1.4 and 1.3.
+The timing, clock, drop and power figures below come from the whole sign-off run r63 of release 1.2, which passed, unless another run is named; the next two sections give releases 1.5 and 1.3.
 
-Release 1.4 (functional ECO 1, run r101, not delivered)
--------------------------------------------------------
+Release 1.5 (functional ECO 1 with four mends, not delivered)
+--------------------------------------------------------------
 
-Release 1.4 (commit 1c19fae, layout run r101) is release 1.3's layout with the register ``CLIPPED_SAMPLES`` at ring address 0x000A added by a functional ECO (interface specification, sections Registers and Clipped samples).
-Ports, pins, outline, macro places, the supply grid on M8 and M9 and the clock tree are those of release 1.3, and every other cell of release 1.3 keeps its place; the ECO adds 654 cells, removes 176 and reroutes 1,416 nets, in the west of the band by the register file and along the band to the post-processing unit.
-It is not delivered: its release run found five bits of ``read_other`` in the ECO's netlist unequal to the patched RTL (reads of some table registers return wrong bits), and the mended ECO of commit 3aaf62d (run r102) has had only part of sign-off. The chip should keep release 1.3's views until a release 1.4 passes its whole run.
-As built in r101, release 1.4 differs from release 1.3 as follows:
+Release 1.5 is release 1.3's layout carrying, by a functional ECO, the register ``CLIPPED_SAMPLES`` at ring address 0x000A (interface specification, sections Registers and Clipped samples) and four mends of the RTL: the ring node answers correctly after a ring reset that cut a multi-word read, a GRU may have up to 128 units, GRU groups of ``LANES``/4 units are written in place at every ``LANES``, and a GRU whose output ring holds one vector reads h(n-1) whole.
+Ports, pins, outline, macro places, the supply grid on M8 and M9 and the clock tree of release 1.3 stay, and every other cell keeps its place; the ECO adds about 6,500 cells and removes 1,350, in the west of the band by the register file and sequencer and in the east by post-processing.
+It is not delivered: its release run r104 (commit 675c5c0) failed sign-off on the ECO's layout, and the mended stages of runs r105 and r106 have had only part of sign-off (record of runs r103 to r106).
+The chip should keep release 1.3's views until a release of the ECO passes its whole run.
+As built, the ECO's layout differs from release 1.3 as follows:
 
-* Function: ``CLIPPED_SAMPLES`` counts the PCM samples that requantization saturated, up to four a cycle, and is cleared by any write and by ``core_rst_n``. Before release 1.4 the address read 0, so software that polls it as a check of the release reads 0 on release 1.3.
-* Scan: the 23 new flops sit in 8 of the ``core_clk`` chains (8, 9, 12, 23, 29, 41, 47 and 48), after the nearest flop with room; the longest chain has 450 flops. ``scripts/scan_shift.py`` shifts all 72 chains exactly.
-* Timing and drop at sign-off: setup +15.0 ps at SS (+21.2 in release 1.3), +125.4 at TT, +174.7 at FF; hold +26.7, +15.4 and +7.7 ps; worst transition 69.65 ps, VDD drop 2.9873% at ``clkbuf_macro_29`` as before; cell area 25,770 um2 and 418.8 mW.
-* Views: ``make handoff`` builds the 11 views of the ECO's layout and reads each back (built from r101's layout, with its fault) (GDS with 48 layers, each named in the kit's layer table), and ``make model-check`` passes at SS and FF, with the reset pins' checks +0.09 to +0.22 ps (SS) and +0.08 to +0.16 ps (FF) pessimistic under the flat reset bound.
+* Function: ``CLIPPED_SAMPLES`` counts the PCM samples that requantization saturated, up to four a cycle, and is cleared by any write and by ``core_rst_n``; release 1.3 reads 0 there. A GRU with a ring of one vector takes about 33 cycles more a step.
+* Scan: 705 new flops sit in the ``core_clk`` chains after the nearest flop with room, which fills chains to 500 flops, the hand-off sheet's bound (release 1.3: 440 at most).
+* Clocks: eight new clock gates of the hidden store take their clock where the nearest gate of the same store does, each with a root buffer and leaf buffers, and 14 registers of release 1.3 moved from their clock gate to an ungated leaf with a hold multiplexer.
+* Views: ``make handoff`` and ``make model-check`` were not run on any of these layouts.
 
 Release 1.3 (run r99, not signed off)
 -------------------------------------

@@ -607,6 +607,42 @@ r32 to r38 are recorded in ``r32-r38-westmost-channel.rst``, r39 to r41 in ``r39
      - 0
      - 0
      - 730 cells added, 244 removed
+   * - r103
+     - ECO development for the four mends on a rebuilt base (commits e5712fc to 3a37391, 21 trials)
+     - ECO stage to routing, part of sign-off on the last trial (``r103-r106-eco1-mends.rst``)
+     - +0.06 (ECO flow, last trial; sign-off +7.9)
+     - 0
+     - -12.8 (sign-off -8.3)
+     - 0
+     - 0
+     - 6,553 cells added, 1,350 removed
+   * - r104
+     - 675c5c0 (release 1.5), clean checkout, ``make signoff``
+     - base and ECO to GDS and sign-off (``r103-r106-eco1-mends.rst``), base ``SIGNOFF OPEN``, ECO ``frozen``, ``slack`` and ``electrical`` failed, command cut at the session's end
+     - base sign-off +21.2, ECO sign-off +7.9
+     - 0
+     - base sign-off +7.7, ECO sign-off -8.3
+     - 0
+     - 0
+     - base 25,728 um2; ECO 6,553 cells added, 1,350 removed
+   * - r105
+     - 5682be9, ECO in r103's build folder, 4 threads
+     - ECO to GDS, sign-off frozen, slack, electrical only
+     - +10.0 (ECO flow; sign-off +13.1)
+     - 0
+     - -5.0 (sign-off -4.8)
+     - 0
+     - 0
+     - 36 start cells moved a site
+   * - r106
+     - 4995654, ECO in r103's build folder, 4 threads
+     - ECO to GDS, sign-off frozen, slack, electrical only
+     - -21.1 (ECO flow; sign-off -6.5)
+     - not read (sign-off -19.7 over 5 ends)
+     - -3.7 (sign-off -3.3)
+     - 0
+     - 0
+     - 6,519 cells added, 1,350 removed
 
 Unit assertion checks
 ---------------------
