@@ -86,21 +86,21 @@ The rebuilt base has the same ``6_final.def`` as r103's base, and its sign-off r
 The equivalence checker proves the base's routed netlist equal to the RTL (exit 0).
 On the ECO's netlist it gives no answer within 1,800 s (exit 2): 594 registers find no partner, the clock gates first among them, since the ECO keeps the base's grouping of registers under synthesis's clock gates and the patched reference groups them anew.
 Two runs by hand on the same inputs, one reading library clock gates as enables and one in reset mode with the three resets named as well, ended the same way.
-The base's own checks stopped at the clock-trunk report, which fails on ``clknet_0__038756_`` (0.128 um of M5 between two M7 runs, 99.90% of 130.7 um on M6 and M7), and the SLVT share, the scan shift and the gate-level ring-reset runs after it did not run on the base in r104.
+The base's own checks stopped at the clock-trunk report, which fails on ``clknet_0__038756_`` (0.128 um of M5 between two M7 runs, 99.90% of 130.7 um on M6 and M7), and of the checks after it only the SLVT share (1.73%) was run by hand on the base in r104.
 The ECO's stage repeats the last r103 trial (the same patch, removed cells and 67 moved start cells), and its sign-off had not ended when the session did:
 
 .. code-block:: text
 
-   PASS  lock, size, bench 17 of 17, structure, design, placement, grid, crossings, coverage 3 of 3, parasitics, corners, lvs
+   PASS  lock, size, bench 17 of 17, structure, design, placement, grid, crossings, coverage 3 of 3, parasitics, corners, lvs, macros
    FAIL  frozen      fail placement: 67 changes: _116528_ (was 235.656 202.5 MY, is 235.602 202.5 MY), ...
                      fail clock_tree: 1 changes: clockgate$_547 (... at 422.928 239.49 R180, is ... at 422.874 239.49 R180)
    FAIL  slack       fail hold/func/FF: -0.008276 ns, u_post.gen_fifo_entry[1].entry[35]$_DFF_P_/QN to u_post.shift_s[1][2]$_DFF_P_/D; 2 of 71559 endpoints miss
    FAIL  electrical  fail slew/func/SS: 391 pins over; worst u_post.gen_requant[3].u_requant.mult_high_q[15]$_DFF_P_/D 0.3989 ns (at most 0.07)
-   not ended: equiv, rtl, drc, routing, macros, mutants, gatesim, power, ir, clocks, sdc, constrained, exceptions, goals
+   not ended: equiv, rtl, drc, routing, mutants, gatesim, power, ir, clocks, sdc, constrained, exceptions, goals
 
 Setup passed (+7.9 ps at SS on the same layout in r103).
 The ECO's own checks stopped at the clock-trunk report, which fails on seven nets: the base's ``clknet_0__038756_``, the five nets from the new clock gates to their root buffers (0.7 to 1.8 um, all below M6) and one root net with 0.128 um of M5 (99.78% of 58.9 um).
-The rest were run by hand on r104's ECO layout: the four-state reset check and the floorplan check pass (longest chain 500 flops), the SLVT share is 1.71%, and the scan shift passes on all 72 chains; the gate-level ring-reset runs and ``make bench-lanes`` were still running when the session ended.
+The rest were run by hand on r104's ECO layout: the four-state reset check and the floorplan check pass (longest chain 500 flops), the SLVT share is 1.71%, and the scan shift passes on all 72 chains, the patched bench's ring-reset test passes on both of the ECO's netlists from two random starts each (``make ring-reset-gates``, 4 of 4), and ``make bench-lanes`` passes at every ``LANES`` from 24 to 64.
 
 Runs r105 and r106
 ------------------
@@ -152,7 +152,7 @@ What is left is a transition repair of the new wires after the route that keeps 
 Not run or not finished
 -----------------------
 
-* r104's ECO sign-off (equiv, rtl, drc, routing, macros, mutants, gatesim, power, ir, clocks and the constraint checks) and the ECO's gate-level ring-reset runs had not ended when the session did.
-* The base's SLVT share, scan shift and gate-level ring-reset runs were not run in r104, since the base's own checks stopped at the clock-trunk miss.
+* r104's ECO sign-off (equiv, rtl, drc, routing, mutants, gatesim, power, ir, clocks and the constraint checks) had not ended when the session did.
+* The base's own checks stopped at the clock-trunk miss in r104; its SLVT share was run by hand (1.73%, pass), and its scan shift and gate-level ring-reset runs had not ended when the session did.
 * ``make handoff``, ``make model-check``, the timing summary, the bus census and the clock arrivals were not run on any layout of these runs, and CI was not run on these commits.
 * The clock-trunk misses on the ECO's layout are not mended in its routing.
