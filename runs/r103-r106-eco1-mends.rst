@@ -91,14 +91,20 @@ The ECO's stage repeats the last r103 trial (the same patch, removed cells and 6
 
 .. code-block:: text
 
-   PASS  lock, size, bench 17 of 17, structure, design, placement, grid, crossings, coverage 3 of 3, parasitics, corners, lvs, macros
+   PASS  lock, size, bench 17 of 17, structure, design, placement, grid, crossings, coverage 3 of 3, parasitics, corners, lvs, macros,
+         power, exceptions, constrained, sdc
    FAIL  frozen      fail placement: 67 changes: _116528_ (was 235.656 202.5 MY, is 235.602 202.5 MY), ...
                      fail clock_tree: 1 changes: clockgate$_547 (... at 422.928 239.49 R180, is ... at 422.874 239.49 R180)
    FAIL  slack       fail hold/func/FF: -0.008276 ns, u_post.gen_fifo_entry[1].entry[35]$_DFF_P_/QN to u_post.shift_s[1][2]$_DFF_P_/D; 2 of 71559 endpoints miss
    FAIL  electrical  fail slew/func/SS: 391 pins over; worst u_post.gen_requant[3].u_requant.mult_high_q[15]$_DFF_P_/D 0.3989 ns (at most 0.07)
-   not ended: equiv, rtl, drc, routing, mutants, gatesim, power, ir, clocks, sdc, constrained, exceptions, goals
+   FAIL  equiv       fail registers: 8 of 31224 registers' next states differ from the synthesised netlist: u_post.pack_addr[8],
+                     u_post.pack_addr[9], u_sequencer.frame_finished, u_sequencer.select[0], u_sequencer.select[1] and 3 more
+   FAIL  clocks      fail slew/func/TT: 66.461 ps (at most 45), u_post.unit_select[21]$_SDFF_PP0_/CLK; 140 of 31209 pins over
+   not ended: rtl, drc, routing, mutants, gatesim, ir, goals
 
 Setup passed (+7.9 ps at SS on the same layout in r103).
+The equiv failure is a functional fault of the ECO's netlist against the patched synthesis, on eight registers of the packing address and the sequencer's layer select and frame end, not yet traced; the layouts of r105 and r106 were not checked by equiv.
+The clock-pin transition failure comes from the 128 ``unit_select`` flops and their neighbours on the leaves that they joined.
 The ECO's own checks stopped at the clock-trunk report, which fails on seven nets: the base's ``clknet_0__038756_``, the five nets from the new clock gates to their root buffers (0.7 to 1.8 um, all below M6) and one root net with 0.128 um of M5 (99.78% of 58.9 um).
 The rest were run by hand on r104's ECO layout: the four-state reset check and the floorplan check pass (longest chain 500 flops), the SLVT share is 1.71%, and the scan shift passes on all 72 chains, the patched bench's ring-reset test passes on both of the ECO's netlists from two random starts each (``make ring-reset-gates``, 4 of 4), and ``make bench-lanes`` passes at every ``LANES`` from 24 to 64.
 
@@ -152,7 +158,7 @@ What is left is a transition repair of the new wires after the route that keeps 
 Not run or not finished
 -----------------------
 
-* r104's ECO sign-off (equiv, rtl, drc, routing, mutants, gatesim, power, ir, clocks and the constraint checks) had not ended when the session did.
+* r104's ECO sign-off (rtl, drc, routing, mutants, gatesim, ir, goals) had not ended when the session did.
 * The base's own checks stopped at the clock-trunk miss in r104; its SLVT share was run by hand (1.73%, pass), and its scan shift and gate-level ring-reset runs had not ended when the session did.
 * ``make handoff``, ``make model-check``, the timing summary, the bus census and the clock arrivals were not run on any layout of these runs, and CI was not run on these commits.
 * The clock-trunk misses on the ECO's layout are not mended in its routing.

@@ -618,7 +618,7 @@ r32 to r38 are recorded in ``r32-r38-westmost-channel.rst``, r39 to r41 in ``r39
      - 6,553 cells added, 1,350 removed
    * - r104
      - 675c5c0 (release 1.5), clean checkout, ``make signoff``
-     - base and ECO to GDS and sign-off (``r103-r106-eco1-mends.rst``), base ``SIGNOFF OPEN``, ECO ``frozen``, ``slack`` and ``electrical`` failed, command cut at the session's end
+     - base and ECO to GDS and sign-off (``r103-r106-eco1-mends.rst``), base ``SIGNOFF OPEN``, ECO ``frozen``, ``slack``, ``electrical``, ``clocks`` and ``equiv`` failed, command cut at the session's end
      - base sign-off +21.2, ECO sign-off +7.9
      - 0
      - base sign-off +7.7, ECO sign-off -8.3
