@@ -238,7 +238,7 @@ $(ECO_RESULTS)/inputs.sha: FORCE
 		$(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/scan_chains.json $(ECO_DIR)/synth/synth.v \
 		eco/cones.py eco/chains.py eco/eco1.tcl flow/routing_layers.tcl
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/inputs.sha
+$(ECO_RESULTS)/5_5_eco1.odb: $(ECO_RESULTS)/inputs.sha
 	cp $(LAYOUT_RESULTS)/6_final.odb $(ECO_RESULTS)/start.odb
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/start.sdc
 	python3 eco/cones.py $(LAYOUT_RESULTS)/6_final.v $(ECO_DIR)/synth/synth.v $(ECO_RESULTS)/patch.tcl \
@@ -247,6 +247,14 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/inputs.sha
 	python3 eco/chains.py --tcl $(LAYOUT_RESULTS)/scan_chains.json $(ECO_RESULTS)/chains.tcl
 	$(ECO_LAYOUT_RUN) > /dev/null || { tail -30 $(BUILD_DIR)/flow/logs/asap7/ncd/eco1/5_5_eco1.log; exit 1; }
 	python3 eco/chains.py $(LAYOUT_RESULTS)/scan_chains.json $(ECO_RESULTS)/eco1_scan.txt $(ECO_RESULTS)/scan_chains.json
+
+# the last fixes on the ECO's routed database: buffers on slow nets, faster cells on late paths, one trunk
+$(ECO_RESULTS)/fix.sha: $(ECO_RESULTS)/5_5_eco1.odb FORCE
+	@python3 scripts/content_stamp.py $@ $(ECO_RESULTS)/5_5_eco1.odb $(ECO_RESULTS)/5_5_eco1.sdc \
+		eco/eco1_fix.tcl flow/routing_layers.tcl
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/fix.sha
+	$(ECO_FIX_RUN) > /dev/null || { tail -30 $(BUILD_DIR)/flow/logs/asap7/ncd/eco1/5_6_eco1_fix.log; exit 1; }
 
 eco1-route: final eco-synth
 	$(MAKE) $(ECO_RESULTS)/5_route.odb

@@ -845,5 +845,6 @@ eco_route 0
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+# the last fixes of eco1_fix.tcl start from here
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco1.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_eco1.sdc
