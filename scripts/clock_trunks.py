@@ -3,9 +3,14 @@
 
 A clock net is a trunk when none of its sinks is the clock pin of a register or a macro, that is, it lies
 above the last buffer-to-register level. Wire length is counted per routing layer from the ROUTED, FIXED and
-COVER segments, and vias add none. Only pin access is left out of a trunk's wire: the wire of an unbranched
-path that starts at a cell pin and climbs through its via stack to M6. The check fails when any trunk has
-wire off M6 and M7, when a clock net has no routing or a via it cannot place, or when no trunk is found.
+COVER segments, and vias add none. Only the via stack of a pin is left out of a trunk's wire: starting at a
+cell or block pin, its vias up to the first point on M6, and between two of its stacked vias a landing piece
+of at most one routing pitch of the piece's layer, the largest gap between neighbouring tracks of that layer
+in the DEF's TRACKS. The bound is one pitch because a via must land on the track grid of the layer above, so
+the grids can put the next via up to about one pitch from the one below; a longer piece is a route choice.
+Every other piece below M6 counts wherever it lies, a piece from a pin to its first via among them. The check
+fails when any trunk has wire off M6 and M7, when a clock net has no routing or a via it cannot place, when a
+layer of a landing piece has no tracks, or when no trunk is found.
 """
 import re
 import sys
@@ -130,22 +135,39 @@ def split_at_junctions(wires, cuts):
     return pieces
 
 
-def pin_access(pieces, cuts, io_boxes, units):
-    """Pin access wire by layer, and the number of wire ends below the trunk layers that are not I/O pins."""
+def track_gaps(statements):
+    """The largest gap between neighbouring tracks of each layer, in DEF units, over both directions."""
+    places = defaultdict(set)
+    for direction, start, count, step, layers in statements:
+        for layer in layers:
+            places[(layer, direction)].update(start + step * number for number in range(count))
+    gaps = defaultdict(float)
+    for (layer, direction), points in places.items():
+        points = sorted(points)
+        for a, b in zip(points, points[1:]):
+            gaps[layer] = max(gaps[layer], b - a)
+    return gaps
+
+
+def pin_access(pieces, cuts, io_boxes, units, bounds):
+    """Pin access wire by layer, the number of wire ends below the trunk layers that are not I/O pins, and
+    the layers of landing pieces that have no track pitch to bound them."""
     # a routed net ends only at its terminals, so an end of its wire below M6 is a cell pin or a block pin.
-    # The path from there up to its first point on M6 is pin access when it has no branch and never steps
-    # down a layer: the router's via stack, with the short offsets between vias that the track grids of the
-    # layers force. A path that meets a branch or steps down is counted in full.
+    # From there the via stack climbs: a via first, then vias that step up one layer, with at most one
+    # landing run of at most one pitch between two of them. The walk stops at the first thing that is not
+    # part of the stack (a longer piece, a piece before the first via, a branch, a step down), and what lies
+    # beyond it counts as trunk wire.
     edges = defaultdict(list)
     for number, (layer, a, b) in enumerate(pieces):
-        length = (abs(a[0] - b[0]) + abs(a[1] - b[1])) / units
-        edges[(layer, a)].append((number, (layer, b), (layer, length)))
-        edges[(layer, b)].append((number, (layer, a), (layer, length)))
+        length = abs(a[0] - b[0]) + abs(a[1] - b[1])
+        edges[(layer, a)].append((number, (layer, b), length))
+        edges[(layer, b)].append((number, (layer, a), length))
     for number, (layer, other, point) in enumerate(cuts, start=len(pieces)):
         edges[(layer, point)].append((number, (other, point), None))
         edges[(other, point)].append((number, (layer, point), None))
 
     left_out = defaultdict(float)
+    unbounded = set()
     ends = 0
     for node, links in list(edges.items()):
         layer, point = node
@@ -153,27 +175,34 @@ def pin_access(pieces, cuts, io_boxes, units):
             continue
         if not any(box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3] for box in io_boxes):
             ends += 1
-        path = []
         came_by = None
         current = node
-        while True:
+        landing = 0.0
+        after_via = False
+        while level(current[0]) is not None and level(current[0]) < TRUNK_LEVEL:
             links = [link for link in edges[current] if link[0] != came_by]
             if len(links) != 1 or len(edges[current]) > 2:
-                path = None
                 break
             number, following, length = links[0]
-            if length is not None:
-                path.append(length)
-            elif level(following[0]) is None or level(following[0]) < level(current[0]):
-                path = None
-                break
+            if length is None:
+                if level(following[0]) is None or level(following[0]) != level(current[0]) + 1:
+                    break
+                if landing:
+                    left_out[current[0]] += landing / units
+                landing = 0.0
+                after_via = True
+            else:
+                if not after_via:
+                    break
+                if current[0] not in bounds:
+                    unbounded.add(current[0])
+                    break
+                landing += length
+                if landing > bounds[current[0]]:
+                    break
             came_by = number
             current = following
-            if level(current[0]) is not None and level(current[0]) >= TRUNK_LEVEL:
-                break
-        for layer, length in path or []:
-            left_out[layer] += length
-    return left_out, ends
+    return left_out, ends, unbounded
 
 
 def main():
@@ -184,6 +213,7 @@ def main():
     vias = {}
     io_boxes = defaultdict(list)
     nets = []
+    tracks = []
     section = None
     statement = []
     units = 1000.0
@@ -192,6 +222,11 @@ def main():
             line = raw.strip()
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = float(line.split()[3])
+            found = re.match(r"TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)(?:\s+MASK\s+\S+(?:\s+SAMEMASK)?)?"
+                             r"\s+LAYER\s+([^;]+);", line)
+            if found:
+                tracks.append((found.group(1), int(found.group(2)), int(found.group(3)), int(found.group(4)),
+                               found.group(5).split()))
             head = line.split()[0] if line else ""
             if head in ("COMPONENTS", "NETS", "SPECIALNETS", "VIAS", "PINS"):
                 section = head.lower()
@@ -236,6 +271,7 @@ def main():
                 pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", whole.split("+")[0])
                 nets.append({"name": name, "clock": clock, "pins": pins, "text": whole if clock else ""})
 
+    bounds = track_gaps(tracks)
     trunks = []
     leaves = 0
     failures = []
@@ -259,7 +295,9 @@ def main():
         for problem in problems:
             failures.append(f"{net['name']}: {problem}")
         pieces = split_at_junctions(wires, cuts)
-        access, ends = pin_access(pieces, cuts, io_boxes[net["name"]], units)
+        access, ends, unbounded = pin_access(pieces, cuts, io_boxes[net["name"]], units, bounds)
+        for layer in sorted(unbounded):
+            failures.append(f"{net['name']}: no tracks on {layer} to bound a landing piece")
         wire = defaultdict(float)
         for layer, a, b in pieces:
             wire[layer] += (abs(a[0] - b[0]) + abs(a[1] - b[1])) / units
@@ -278,19 +316,21 @@ def main():
             continue
         trunks.append((net["name"], total, on_layers, off_layers, access, wire))
 
-    lines = ["net  wire_um  on_M6_M7_pct  pin_access_um  by_layer"]
+    lines = ["net  wire_um  on_M6_M7_pct  below_M6_um  pin_access_um  by_layer"]
     for name, total, on_layers, off_layers, access, wire in sorted(trunks):
         share = 100.0 * on_layers / total
-        layers = " ".join(f"{layer}:{length:.1f}" for layer, length in sorted(wire.items()))
-        lines.append(f"{name}  {total:.1f}  {share:.2f}  {access:.3f}  {layers}")
+        layers = " ".join(f"{layer}:{length:.3f}" for layer, length in sorted(wire.items()))
+        lines.append(f"{name}  {total:.1f}  {share:.2f}  {off_layers:.3f}  {access:.3f}  {layers}")
         # judged on the wire off M6 and M7, since the share's division can round 100% down
         if off_layers > 0:
             failures.append(f"{name}: {share:.2f}% of {total:.1f} um on M6 and M7, {off_layers:.3f} um below")
     total_wire = sum(item[1] for item in trunks)
     total_on = sum(item[2] for item in trunks)
     total_access = sum(item[4] for item in trunks)
+    below = [item for item in trunks if item[3] > 0]
     summary = (f"{len(trunks)} trunk nets, {leaves} leaf nets; trunk wire {total_wire:.1f} um, "
                f"{100.0 * total_on / total_wire if total_wire else 0:.2f}% on M6 and M7; "
+               f"{len(below)} nets with wire below M6, {sum(item[3] for item in below):.3f} um in all; "
                f"{total_access:.3f} um of pin access left out")
     lines.append(summary)
     if report_file:

@@ -28,33 +28,75 @@ def edited(tmp_path, old, new):
 def test_pin_access_left_out(tmp_path):
     result, rows = run(os.path.join(CASE, "trunk_clean.def"), tmp_path / "report.txt")
     assert result.returncode == 0, result.stdout
-    assert rows["clk_trunk"] == ["39.9", "100.00", "0.334", "M6:39.9"]
-    assert "1 trunk nets, 1 leaf nets; trunk wire 39.9 um, 100.00% on M6 and M7; 0.334 um of pin access left out" \
-        in result.stdout
+    # landing pieces of 0.040 um on M2 (largest M2 track gap 0.045 um), 0.021 um on M4 and 0.012 um on M5
+    assert rows["clk_trunk"] == ["40.0", "100.00", "0.000", "0.102", "M6:39.960"]
+    assert ("1 trunk nets, 1 leaf nets; trunk wire 40.0 um, 100.00% on M6 and M7; 0 nets with wire below M6, "
+            "0.000 um in all; 0.102 um of pin access left out") in result.stdout
     assert "CLOCK TRUNKS PASS" in result.stdout
 
 
 def test_jog_mid_span_is_counted(tmp_path):
     result, rows = run(os.path.join(CASE, "trunk_jog.def"), tmp_path / "report.txt")
     assert result.returncode == 1
-    assert rows["clk_trunk"] == ["40.3", "99.01", "0.334", "M5:0.4", "M6:39.9"]
-    assert "FAIL clk_trunk: 99.01% of 40.3 um on M6 and M7, 0.400 um below" in result.stdout
+    assert rows["clk_trunk"] == ["40.4", "99.01", "0.400", "0.102", "M5:0.400", "M6:39.960"]
+    assert "FAIL clk_trunk: 99.01% of 40.4 um on M6 and M7, 0.400 um below" in result.stdout
+
+
+def test_long_piece_on_a_climb_is_counted(tmp_path):
+    # 20 um of M2 between the root pin's first via and the rest of its stack, and pieces from a pin to its
+    # first via (0.072 and 0.100 um of M1); the rule before this one left all of them out and passed at 100%
+    result, rows = run(os.path.join(CASE, "trunk_climb.def"), tmp_path / "report.txt")
+    assert result.returncode == 1
+    assert rows["clk_trunk"] == ["40.2", "49.79", "20.172", "0.062", "M1:0.172", "M2:20.000", "M6:20.000"]
+    assert "FAIL clk_trunk: 49.79% of 40.2 um on M6 and M7, 20.172 um below" in result.stdout
+
+
+def test_landing_longer_than_a_pitch_is_counted(tmp_path):
+    path = edited(tmp_path, "M1 ( 4000 21600 ) VIA12\n      NEW M2 ( 4000 21600 ) ( 4160 * ) VIA23",
+                  "M1 ( 3960 21600 ) VIA12\n      NEW M2 ( 3960 21600 ) ( 4160 * ) VIA23")
+    result, rows = run(path, tmp_path / "report.txt")
+    assert result.returncode == 1
+    assert rows["clk_trunk"] == ["40.0", "99.88", "0.050", "0.062", "M2:0.050", "M6:39.960"]
+    # at the bound itself, the largest gap between M2 tracks (0.045 um), the landing is left out
+    path = edited(tmp_path, "M1 ( 4000 21600 ) VIA12\n      NEW M2 ( 4000 21600 ) ( 4160 * ) VIA23",
+                  "M1 ( 3980 21600 ) VIA12\n      NEW M2 ( 3980 21600 ) ( 4160 * ) VIA23")
+    result, rows = run(path, tmp_path / "report.txt")
+    assert result.returncode == 0, result.stdout
+    assert rows["clk_trunk"] == ["40.0", "100.00", "0.000", "0.107", "M6:39.960"]
+
+
+def test_piece_from_pin_to_first_via_is_counted(tmp_path):
+    path = edited(tmp_path, "+ ROUTED M1 ( 4000 21600 ) VIA12", "+ ROUTED M1 ( 4000 21312 ) ( * 21600 ) VIA12")
+    result, rows = run(path, tmp_path / "report.txt")
+    assert result.returncode == 1
+    assert rows["clk_trunk"] == ["40.1", "99.72", "0.112", "0.062", "M1:0.072", "M2:0.040", "M6:39.960"]
 
 
 def test_branch_and_step_down_are_counted(tmp_path):
     result, rows = run(os.path.join(CASE, "trunk_below.def"), tmp_path / "report.txt")
     assert result.returncode == 1
     # two pins joined on M2 below the stack, and a climb that steps back down from M4 to M3
-    assert rows["clk_pair"] == ["40.3", "98.90", "0.100", "M1:0.1", "M2:0.3", "M6:39.9"]
-    assert rows["clk_step_down"] == ["16.1", "98.00", "0.050", "M1:0.1", "M2:0.1", "M3:0.1", "M4:0.1", "M6:15.8"]
-    assert "FAIL clk_pair: 98.90% of 40.3 um on M6 and M7, 0.444 um below" in result.stdout
-    assert "FAIL clk_step_down: 98.00% of 16.1 um on M6 and M7, 0.322 um below" in result.stdout
+    assert rows["clk_pair"] == ["40.1", "99.81", "0.075", "0.000", "M2:0.075", "M6:39.975"]
+    assert rows["clk_step_down"] == ["16.0", "99.53", "0.075", "0.025", "M3:0.050", "M4:0.025", "M6:15.950"]
+    assert "FAIL clk_pair: 99.81% of 40.1 um on M6 and M7, 0.075 um below" in result.stdout
+    assert "FAIL clk_step_down: 99.53% of 16.0 um on M6 and M7, 0.075 um below" in result.stdout
 
 
-def test_port_stack_is_pin_access(tmp_path):
+def test_block_pin_lateral_is_counted(tmp_path):
+    # 1.982 um of M4 from the block pin to its first via, and 0.072 um of M1 from the cell pin to its via
     result, rows = run(os.path.join(CASE, "trunk_port.def"), tmp_path / "report.txt")
-    assert result.returncode == 0
-    assert rows["core_clk"] == ["8.0", "100.00", "2.054", "M6:8.0"]
+    assert result.returncode == 1
+    assert rows["core_clk"] == ["10.1", "79.57", "2.054", "0.000", "M1:0.072", "M4:1.982", "M6:8.000"]
+    assert "FAIL core_clk: 79.57% of 10.1 um on M6 and M7, 2.054 um below" in result.stdout
+
+
+def test_landing_without_tracks_fails(tmp_path):
+    text = open(os.path.join(CASE, "trunk_clean.def")).read()
+    path = tmp_path / "trunk.def"
+    path.write_text("".join(line for line in text.splitlines(True) if not line.endswith("LAYER M4 ;\n")))
+    result, rows = run(path, tmp_path / "report.txt")
+    assert result.returncode == 1
+    assert "FAIL clk_trunk: no tracks on M4 to bound a landing piece" in result.stdout
 
 
 def test_dangling_stub_fails(tmp_path):

@@ -4,6 +4,26 @@ BUSBITCHARS "[]" ;
 DESIGN ncd ;
 UNITS DISTANCE MICRONS 4000 ;
 DIEAREA ( 0 0 ) ( 200000 200000 ) ;
+TRACKS X 36 DO 1389 STEP 144 LAYER M1 ;
+TRACKS Y 36 DO 1389 STEP 144 LAYER M1 ;
+TRACKS X 36 DO 1389 STEP 144 LAYER M2 ;
+TRACKS Y 180 DO 186 STEP 1080 LAYER M2 ;
+TRACKS Y 324 DO 185 STEP 1080 LAYER M2 ;
+TRACKS Y 468 DO 185 STEP 1080 LAYER M2 ;
+TRACKS Y 612 DO 185 STEP 1080 LAYER M2 ;
+TRACKS Y 756 DO 185 STEP 1080 LAYER M2 ;
+TRACKS Y 900 DO 185 STEP 1080 LAYER M2 ;
+TRACKS Y 1080 DO 185 STEP 1080 LAYER M2 ;
+TRACKS X 36 DO 1389 STEP 144 LAYER M3 ;
+TRACKS Y 36 DO 1389 STEP 144 LAYER M3 ;
+TRACKS X 36 DO 1389 STEP 144 LAYER M4 ;
+TRACKS Y 48 DO 1042 STEP 192 LAYER M4 ;
+TRACKS X 48 DO 1042 STEP 192 LAYER M5 ;
+TRACKS Y 48 DO 1042 STEP 192 LAYER M5 ;
+TRACKS X 48 DO 1042 STEP 192 LAYER M6 ;
+TRACKS Y 64 DO 782 STEP 256 LAYER M6 ;
+TRACKS X 64 DO 782 STEP 256 LAYER M7 ;
+TRACKS Y 64 DO 782 STEP 256 LAYER M7 ;
 COMPONENTS 1 ;
     - u_root BUFx24_ASAP7_75t_R + PLACED ( 39000 21080 ) N ;
 END COMPONENTS
