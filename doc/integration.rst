@@ -8,20 +8,23 @@ Signals use M1 to M7, and M8 and M9 carry only the supply straps, which are the 
 What the ports do is given in the interface specification, and the port budgets, the floorplan and the power grid in the specification.
 The timing, clock, drop and power figures below come from the whole sign-off run r63 of release 1.2, which passed, unless another run is named; the next two sections give releases 1.5 and 1.3.
 
-Release 1.5 (functional ECO 1 with four mends, not delivered)
----------------------------------------------------------------
+Release 1.5 (functional ECO 1 with four mends, not signed off)
+--------------------------------------------------------------
 
 Release 1.5 is release 1.3's layout carrying, by a functional ECO, the register ``CLIPPED_SAMPLES`` at ring address 0x000A (interface specification, sections Registers and Clipped samples) and four mends of the RTL: the ring node answers correctly after a ring reset that cut a multi-word read, a GRU may have up to 128 units, GRU groups of ``LANES``/4 units are written in place at every ``LANES``, and a GRU whose output ring holds one vector reads h(n-1) whole.
 Ports, pins, outline, macro places, the supply grid on M8 and M9 and the clock tree of release 1.3 stay, and every other cell keeps its place; the ECO adds about 7,200 cells and removes 1,501, in the west of the band by the register file and sequencer and in the east by post-processing.
-It is not delivered: in its release run r108 (layout of commit ddc083a) sign-off on the ECO's layout fails on one setup end at SS (-8.4 ps) and eight pins over the 70 ps transition limit (at most 76.5 ps), and passes the other checks, gate-level runs aside (record of runs r107 and r108).
+It is not signed off: in its release run r110 (layout of commit 5cf8430) the sign-off command gives ``SIGNOFF OPEN`` on the ECO's layout, open only on the gate-level runs of the ring-reset test, which hang in that check's simulator and pass in the project's (pending with a ``tool:`` reason), and the own clock-trunk report fails on 450 of its 1,715 trunk nets (record of runs r109 and r110).
 The chip should keep release 1.3's views until a release of the ECO passes its whole run.
 As built, the ECO's layout differs from release 1.3 as follows:
 
 * Function: ``CLIPPED_SAMPLES`` counts the PCM samples that requantization saturated, up to four a cycle, and is cleared by any write and by ``core_rst_n``; release 1.3 reads 0 there. A GRU with a ring of one vector takes about 33 cycles more a step.
 * Scan: 713 new flops sit in the ``core_clk`` chains after the nearest flop with room, and 14 flops of release 1.3 that the patched RTL no longer has are taken out, which fills chains to 500 flops, the hand-off sheet's bound (release 1.3: 440 at most).
 * Clocks: eight new clock gates of the hidden store (ICGx3) sit beside the nearest gate of the same store and take its clock, each with a root buffer amid its registers and leaf buffers; new or moved registers that would have added more than four loads to a leaf of release 1.3 take leaf buffers of their own on that leaf's input net (nine leaves); 18 registers of release 1.3 moved from their clock gate to an ungated leaf with a hold multiplexer, and the two gates and two root buffers that this left without loads are removed.
+* Last fix: after the ECO's route, 19 signal nets take a buffer in a free site and 139 cells of late paths are swapped to the faster threshold voltage of the same outline, none on the clock tree, with every routed cell held in place (SLVT share 1.79%).
+* Timing at sign-off (r110): setup +13.7 ps at SS, +123.8 ps at TT and +173.2 ps at FF in ``func``; hold +16.1, +8.2 and +3.7 ps; no pin over the 70 ps transition limit (worst 69.65 ps at SS); clock-pin slew at most 32.6 ps; ``core_clk`` port registers within 21.5 ps of their mean arrival of 364 ps at SS.
 * Drop: sign-off reads 2.9993% on VDD (21.0 mV) with the bump array of the specification, at the 3% limit, and 419.4 mW in the workload run at TT.
-* Views: ``make handoff`` and ``make model-check`` were not run on any of these layouts.
+* Clock trunks: the clock-trunk report finds wire below M6 on 450 of 1,715 trunk nets (59.4 um of 29,605.7 um, 99.80% on M6 and M7): landing pieces longer than a track pitch on climbs from pins, the three clock ports' pieces before their first via, and jogs on ``clknet_leaf_37_core_clk`` (1.398 um below M6) and the root nets of new clock gates.
+* Views: ``make handoff`` built the 11 views of r110's ECO layout and read each back (a GDS of 48 layers, each named in the kit's layer table, and 186 cells; a netlist of 480,515 instances), and ``make model-check`` passes on them: the reset checks +0.09 to +0.22 ps pessimistic at SS and +0.08 to +0.16 ps at FF under the reset bound, and the largest optimism 1.26 ps at SS (hold of ``scan_in[45]``) and 1.28 ps at FF (hold of ``scan_in[44]``), within the 2 ps bound. Each corner's model is written in a session that loads that corner's libraries alone.
 
 Release 1.3 (run r99, not signed off)
 -------------------------------------
@@ -36,7 +39,7 @@ Everything after this section gives release 1.2's figures unless it names r99. F
 * GDS: the flow no longer draws the placement regions, and the read-back of r99's GDS finds 48 layers, each named in the kit's layer table; the chip's merge needs no layer left out.
 * Liberty models: the checks of the reset pins are raised to the flat requirement, and ``make model-check`` on r99's views reads them +0.09 to +0.22 ps pessimistic at SS and +0.08 to +0.16 ps at FF under the reset bound (release 1.2's models: 108 to 311 ps optimistic). Over all ports the largest optimism is 1.25 ps at SS (hold of ``scan_in[45]``) and 1.28 ps at FF (hold of ``scan_in[44]``), within the 2 ps bound, not traced. Each corner's model is written in a session that loads that corner's libraries alone.
 * Margins: besides the drop and transition figures above, the placed cells read 169,279 of the 170,000 target, and the flow's landing figure for setup is +2.8 ps (sign-off +21.2 ps). A layout change of a few percent in cells can cross these limits, as r98 crossed the drop limit at 181,833 cells.
-* Views: ``make handoff`` built the 11 views of r99 and read each back. The timing summary, the pin places and the clock-trunk figures below were not made again for r99, except the trunks: 1,701 trunk nets with 28,833 um of wire, 100.00% on M6 and M7.
+* Views: ``make handoff`` built the 11 views of r99 and read each back. The timing summary, the pin places and the clock-trunk figures below were not made again for r99; the clock-trunk report's present rule, run on this layout as r110 rebuilt it (with r99's sign-off figures), finds 432 of 1,701 trunk nets with wire below M6 (99.82% of 28,883.9 um on M6 and M7).
 
 Hand-off views
 --------------
@@ -251,8 +254,8 @@ The views of r63 read back as follows.
 Two reports go with the views.
 The derated timing summary (``make timing-summary``) gives setup and hold slack by mode, corner and path group with the five worst endpoints of each group.
 On r63, with the sign-off parasitics, it agrees with the sign-off slack check to within 0.16 ps in setup at SS and TT and in hold at TT, and reads 0.6 ps better in hold at SS and 1.3 ps better in setup and 1.2 ps better in hold at FF; these differences have not been traced (on r41 it read 0.9 and 1.0 ps worse at FF and 1.75 ps better in hold at SS).
-The clock trunk report lists each clock net above the last buffer-to-register level with its wire by layer and its share on M6 and M7, pin access left out.
-On r63 all 1,304 trunk nets have their wire on M6 and M7 alone (30,001 um), the chains of five buffers that delay the staging registers' clocks included.
+The clock trunk report (``scripts/clock_trunks.py``) lists each clock net above the last buffer-to-register level with its wire by layer, its share on M6 and M7 and its wire below M6; it leaves out only the via stack of a pin, its vias and, between two stacked vias, a landing piece of at most one track pitch of its layer.
+It has not been run on r63 under this rule; on r110's layouts it finds 432 of 1,701 trunk nets of the base and 450 of 1,715 of the ECO with wire below M6, landings of more than a pitch and the clock ports' pieces before their first via (section Release 1.5).
 
 Pins
 ----

@@ -661,6 +661,24 @@ r32 to r38 are recorded in ``r32-r38-westmost-channel.rst``, r39 to r41 in ``r39
      - ECO: 216 gcell edges over the adjusted capacity by 218 tracks, all with free tracks, after the incremental route's passes
      - 0
      - base layout as r104's; ECO 7,196 cells added, 1,501 removed, 11,395 nets rerouted, 26,484 um2
+   * - r109
+     - last-fix stage on r108's ECO database (commits 438202a, 5cf8430, 8 threads); release run of 5cf8430, cut with its build folder by the machine's shutdown
+     - ECO's last-fix stage, sign-off frozen, slack, electrical on its DEF before fill (``r109-r110-eco1-fix.rst``)
+     - ECO flow +8.2 (from -13.5), sign-off +13.7
+     - not read
+     - ECO flow +4.65, sign-off +3.7
+     - not read
+     - 0
+     - 19 buffers added, 139 cells swapped
+   * - r110
+     - layout of 5cf8430 from a clean checkout and empty folder, ``make signoff`` at 7ac20ae in the same folder, 8 threads
+     - base and ECO to GDS and sign-off (``r109-r110-eco1-fix.rst``), base ``SIGNOFF OPEN`` (gatesim, goals), ECO ``SIGNOFF OPEN`` (gatesim)
+     - base sign-off +21.2, ECO flow +8.2, ECO sign-off +13.7
+     - not read
+     - base sign-off +7.7, ECO sign-off +3.7
+     - not read
+     - 0
+     - base 25,728 um2; ECO 7,216 cells added, 1,501 removed, 11,454 nets rerouted, 26,486 um2
 
 Unit assertion checks
 ---------------------
@@ -685,6 +703,6 @@ The rewrite is equal or stricter by construction and is covered by its unit test
 Run times
 ---------
 
-CI (``.ci/run``) took 1,304 s at commit 10420d8 on a quiet machine, 2,044 s at commit 1c19fae beside the release build r101 on a machine loaded to about 20 runnable threads, 1,797 s at release 1.3 (commit db0838b) beside the release build r99, with an empty home folder, 1,691 s at release 1.2 (commit 7d0eb33) beside r63, and 1,787 s at commit ddc083a beside the release build r108, with an empty home folder.
+CI (``.ci/run``) took 1,304 s at commit 10420d8 on a quiet machine, 2,044 s at commit 1c19fae beside the release build r101 on a machine loaded to about 20 runnable threads, 1,797 s at release 1.3 (commit db0838b) beside the release build r99, with an empty home folder, 1,691 s at release 1.2 (commit 7d0eb33) beside r63, 1,787 s at commit ddc083a beside the release build r108, with an empty home folder, and 1,632 s at commit 7ac20ae on four cores beside the release run r110 on the other eleven, with an empty home folder.
 The mutant check is its longest step (976 s in a bench run on 3 cores of this testbench), then the layout flow through the routed ECO (about 6 minutes on 8 threads in r63), the bench and coverage runs (133 and 136 s in the same bench run) and the equivalence check (about a minute).
 The release builds are timed in their records (``r63-release.rst``, ``r99-release.rst``, ``r100-r102-eco1.rst``).
