@@ -23,7 +23,7 @@ As built, the ECO's layout differs from release 1.3 as follows:
 * Last fix: after the ECO's route, 19 signal nets take a buffer in a free site and 139 cells of late paths are swapped to the faster threshold voltage of the same outline, none on the clock tree, with every routed cell held in place (SLVT share 1.79%).
 * Timing at sign-off (r110): setup +13.7 ps at SS, +123.8 ps at TT and +173.2 ps at FF in ``func``; hold +16.1, +8.2 and +3.7 ps; no pin over the 70 ps transition limit (worst 69.65 ps at SS); clock-pin slew at most 32.6 ps; ``core_clk`` port registers within 21.5 ps of their mean arrival of 364 ps at SS.
 * Drop: sign-off reads 2.9993% on VDD (21.0 mV) with the bump array of the specification, at the 3% limit, and 419.4 mW in the workload run at TT.
-* Clock trunks: the clock-trunk report finds wire below M6 on 450 of 1,715 trunk nets (59.4 um of 29,605.7 um, 99.80% on M6 and M7): landing pieces longer than a track pitch on climbs from pins, the three clock ports' pieces before their first via, and jogs on ``clknet_leaf_37_core_clk`` (1.398 um below M6) and the root nets of new clock gates.
+* Clock trunks: the clock-trunk report finds wire below M6 on 450 of 1,715 trunk nets (59.4 um of 29,605.7 um, 99.80% on M6 and M7): landing pieces longer than a track pitch on climbs from pins, the three clock ports' pieces before their first via, and up to 1.4 um a net on ``clknet_leaf_37_core_clk`` (1.398 um below M6) and on the nets from the new clock gates of the hidden store to their root buffers and leaves.
 * Views: ``make handoff`` built the 11 views of r110's ECO layout and read each back (a GDS of 48 layers, each named in the kit's layer table, and 186 cells; a netlist of 480,515 instances), and ``make model-check`` passes on them: the reset checks +0.09 to +0.22 ps pessimistic at SS and +0.08 to +0.16 ps at FF under the reset bound, and the largest optimism 1.26 ps at SS (hold of ``scan_in[45]``) and 1.28 ps at FF (hold of ``scan_in[44]``), within the 2 ps bound. Each corner's model is written in a session that loads that corner's libraries alone.
 
 Release 1.3 (run r99, not signed off)

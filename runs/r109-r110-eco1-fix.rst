@@ -98,6 +98,19 @@ The three clock ports run 0.048 to 0.192 um on M4 or M5 from the block pin to th
      - ``_038879_`` 91.32%; most below: ``clknet_leaf_37_core_clk``, 1.398 of 21.3 um (93.43%)
 
 Under the earlier rule the same base layout failed on one net and the ECO's on two.
+On the ECO's layout the nets with the most wire below M6 are ``clknet_leaf_37_core_clk`` and the nets of the new clock gates of the hidden store, from gate to root buffer and from root buffer to leaves (0.7 to 1.2 um each, on M2 to M5); their routes were not traced further.
+
+Excerpt of the report on r110's ECO layout (``build/eco/clock_trunks.txt``; the summary line, then the five nets with the most wire below M6):
+
+.. code-block:: text
+
+   1715 trunk nets, 2072 leaf nets; trunk wire 29605.7 um, 99.80% on M6 and M7; 450 nets with wire below M6, 59.397 um in all; 200.664 um of pin access left out
+   net  wire_um  on_M6_M7_pct  below_M6_um  pin_access_um  by_layer
+   clknet_leaf_37_core_clk  21.3  93.43  1.398  0.484  M3:0.795 M4:0.015 M5:0.588 M6:11.572 M7:8.320
+   eco1_clknet_0_eco1_gclk_u_post.gen_hidden\[14\].u_gate.u_cell  66.8  98.17  1.220  0.092  M2:0.180 M3:0.381 M4:0.063 M5:0.596 M6:16.080 M7:49.472
+   eco1_gclk_u_post.gen_hidden\[11\].u_gate.u_cell  22.2  95.59  0.978  0.054  M3:0.498 M4:0.336 M5:0.144 M6:9.888 M7:11.328
+   eco1_clknet_0_eco1_gclk_u_post.gen_hidden\[8\].u_gate.u_cell  68.0  98.85  0.782  0.096  M2:0.162 M3:0.090 M4:0.066 M5:0.464 M6:18.332 M7:48.896
+   eco1_gclk_u_post.gen_hidden\[9\].u_gate.u_cell  22.4  96.88  0.699  0.003  M3:0.051 M4:0.168 M5:0.480 M6:8.256 M7:13.440
 The routing of these nets is not mended: a landing longer than a pitch lies on about a quarter of the trunk nets, the router places them, and no stage of the flow or the ECO controls where a climb may land.
 
 Release run r110
