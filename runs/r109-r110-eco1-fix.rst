@@ -111,6 +111,7 @@ Excerpt of the report on r110's ECO layout (``build/eco/clock_trunks.txt``; the 
    eco1_gclk_u_post.gen_hidden\[11\].u_gate.u_cell  22.2  95.59  0.978  0.054  M3:0.498 M4:0.336 M5:0.144 M6:9.888 M7:11.328
    eco1_clknet_0_eco1_gclk_u_post.gen_hidden\[8\].u_gate.u_cell  68.0  98.85  0.782  0.096  M2:0.162 M3:0.090 M4:0.066 M5:0.464 M6:18.332 M7:48.896
    eco1_gclk_u_post.gen_hidden\[9\].u_gate.u_cell  22.4  96.88  0.699  0.003  M3:0.051 M4:0.168 M5:0.480 M6:8.256 M7:13.440
+
 The routing of these nets is not mended: a landing longer than a pitch lies on about a quarter of the trunk nets, the router places them, and no stage of the flow or the ECO controls where a climb may land.
 
 Release run r110
