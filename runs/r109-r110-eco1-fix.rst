@@ -112,7 +112,31 @@ Excerpt of the report on r110's ECO layout (``build/eco/clock_trunks.txt``; the 
    eco1_clknet_0_eco1_gclk_u_post.gen_hidden\[8\].u_gate.u_cell  68.0  98.85  0.782  0.096  M2:0.162 M3:0.090 M4:0.066 M5:0.464 M6:18.332 M7:48.896
    eco1_gclk_u_post.gen_hidden\[9\].u_gate.u_cell  22.4  96.88  0.699  0.003  M3:0.051 M4:0.168 M5:0.480 M6:8.256 M7:13.440
 
-The routing of these nets is not mended: a landing longer than a pitch lies on about a quarter of the trunk nets, the router places them, and no stage of the flow or the ECO controls where a climb may land.
+Where the long landings lie, on the base (an end of the piece within 0.1 um of the centre of an M5 supply stripe, 0.12 um wide; M5 stripes from the DEF's special nets, regfile grid included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Landings of at most one pitch near an M5 stripe
+     - Longer landings near an M5 stripe
+   * - M2
+     - 630 of 2,662 (24%)
+     - 39 of 44 (89%)
+   * - M3
+     - 1,157 of 5,342 (22%)
+     - 16 of 83 (19%)
+   * - M4
+     - 861 of 5,081 (17%)
+     - 317 of 347 (91%)
+   * - M5
+     - 867 of 5,343 (16%)
+     - 10 of 86 (12%)
+
+So most long landings on M2 and M4 are climbs that step aside from an M5 supply stripe, where a straight stack would meet the stripe or the supply's stacked vias from M2 to M5 beneath it; the long ones on M3 and M5 were not traced.
+This count was made by a script outside the project on the base's DEF, once, and is not part of any check.
+
+The routing of these nets is not mended: a landing longer than a pitch lies on about a quarter of the trunk nets, the router places them, and no stage of the flow or the ECO controls where a climb may land; keeping the trunk cells' pins clear of the M5 stripes would move cells of the frozen base.
 
 Release run r110
 ----------------
