@@ -104,7 +104,8 @@ STAGE_ONLY ?= finish
 stage-only: $(LAYOUT_GDS_TECH)
 	$(LAYOUT_MAKE) $(LAYOUT_SKIP_SYNTH) KLAYOUT_TECH_FILE=$(LAYOUT_GDS_TECH) $(STAGE_ONLY)
 
-# own sign-off scripts on the final layout
+# own sign-off scripts on the final layout; clock-slew stands in for the sign-off command's electrical check,
+# which did not report clock-path pins over the constraints' 45 ps limit
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
 FINAL_NETLIST = $(LAYOUT_RESULTS)/6_final.v
 own-checks:
@@ -112,6 +113,7 @@ own-checks:
 	$(MAKE) reset-x || status=1; \
 	python3 scripts/check_floorplan.py $(FINAL_DEF) --config flow/config.mk --chains $(LAYOUT_RESULTS)/scan_chains.json || status=1; \
 	python3 scripts/clock_trunks.py $(FINAL_DEF) $(BUILD_DIR)/clock_trunks.txt || status=1; \
+	$(MAKE) clock-slew || status=1; \
 	python3 scripts/vt_share.py $(FINAL_NETLIST) || status=1; \
 	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(LAYOUT_RESULTS)/scan_chains.json --work $(BUILD_DIR)/scan_shift --threads 4 || status=1; \
 	$(MAKE) ring-reset-gates || status=1; \
@@ -248,10 +250,11 @@ $(ECO_RESULTS)/5_5_eco1.odb: $(ECO_RESULTS)/inputs.sha
 	$(ECO_LAYOUT_RUN) > /dev/null || { tail -30 $(BUILD_DIR)/flow/logs/asap7/ncd/eco1/5_5_eco1.log; exit 1; }
 	python3 eco/chains.py $(LAYOUT_RESULTS)/scan_chains.json $(ECO_RESULTS)/eco1_scan.txt $(ECO_RESULTS)/scan_chains.json
 
-# the last fixes on the ECO's routed database: buffers on slow nets, faster cells on late paths, one trunk
+# the last fixes on the ECO's routed database: clock-path transitions, buffers on slow nets, faster cells on
+# late paths, one trunk
 $(ECO_RESULTS)/fix.sha: $(ECO_RESULTS)/5_5_eco1.odb FORCE
 	@python3 scripts/content_stamp.py $@ $(ECO_RESULTS)/5_5_eco1.odb $(ECO_RESULTS)/5_5_eco1.sdc \
-		eco/eco1_fix.tcl flow/routing_layers.tcl
+		$(ECO_RESULTS)/eco1_start_cells.txt eco/eco1_fix.tcl flow/clock_mend.tcl flow/routing_layers.tcl
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/fix.sha
 	$(ECO_FIX_RUN) > /dev/null || { tail -30 $(BUILD_DIR)/flow/logs/asap7/ncd/eco1/5_6_eco1_fix.log; exit 1; }
@@ -276,6 +279,7 @@ own-checks-eco1:
 	$(MAKE) reset-x RESET_X_RTL="$(ECO_RTL_FILES)" RESET_X_DIR=$(ECO_DIR)/reset_x || status=1; \
 	python3 scripts/check_floorplan.py $(ECO_RESULTS)/6_final.def --config flow/config.mk --chains $(ECO_RESULTS)/scan_chains.json || status=1; \
 	python3 scripts/clock_trunks.py $(ECO_RESULTS)/6_final.def $(ECO_DIR)/clock_trunks.txt || status=1; \
+	$(MAKE) clock-slew CLOCK_SLEW_LAYOUT=$(ECO_RESULTS) CLOCK_SLEW_DIR=$(ECO_DIR)/clock_slew || status=1; \
 	python3 scripts/vt_share.py $(ECO_RESULTS)/6_final.v || status=1; \
 	python3 scripts/scan_shift.py $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.json --work $(ECO_DIR)/scan_shift --threads 4 || status=1; \
 	$(MAKE) ring-reset-gates RING_RESET_GATES_DIR=$(ECO_DIR)/ring_reset_gates RING_RESET_GATES_BENCH=$(ECO_SRC)/tb/ncd_tb.sv \

@@ -17,6 +17,10 @@ set start_insts [dict create]
 foreach inst [$block getInsts] {
   dict set start_insts [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
 }
+# the start's cells, which the last-fix stage may not change
+set start_list [open $::env(RESULTS_DIR)/eco1_start_cells.txt w]
+puts $start_list [join [lsort [dict keys $start_insts]] \n]
+close $start_list
 
 proc eco_net { reference } {
   global block gate_output

@@ -1,8 +1,11 @@
 # Last fixes of the ECO's layout, on its routed database: the sign-off of release run r108 found one setup end
 # below zero at SS (-8.4 ps) and 8 pins over the 70 ps transition limit (up to 76.5 ps), and the clock-trunk
-# report a jog below M6 on three trunk nets. No cell of the routed layout moves: slow nets take buffers in
-# free sites, cells of late paths change to the faster threshold voltage of the same outline and pins, and
-# only the nets whose pins changed, and the trunks named below, are routed again.
+# report a jog below M6 on three trunk nets; the layout of r110 had 43 clock pins over the constraints' 45 ps
+# clock-path limit at SS, 22 of them on the ECO's new clock buffers and the base's nets that they load.
+# First the clock tree: only the ECO's own clock cells change size, and clock buffers that the ECO adds
+# (twins) take the ECO's loads off a start buffer that is over. Then no cell of the routed layout moves: slow
+# nets take buffers in free sites, cells of late paths change to the faster threshold voltage of the same
+# outline and pins, and only the nets whose pins changed, and the trunks named below, are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_eco1.odb 5_5_eco1.sdc
 set_thread_count $::env(NUM_CORES)
@@ -10,6 +13,26 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PROJECT_DIR)/flow/routing_layers.tcl
 set block [ord::get_db_block]
 set fix_files $::env(RESULTS_DIR)/eco1_fix
+
+# clock-path transitions, with the bound of the base's routed stage; a cell of the start does not change
+set start_cells [dict create]
+set start_list [open $::env(RESULTS_DIR)/eco1_start_cells.txt]
+foreach name [split [read $start_list] \n] {
+  if { $name != "" } {
+    dict set start_cells $name 1
+  }
+}
+close $start_list
+if { [dict size $start_cells] == 0 } {
+  error "fix: no start cells listed"
+}
+proc fix_may_change { inst } {
+  global start_cells
+  return [expr { ![dict exists $start_cells [$inst getName]] }]
+}
+remove_fillers
+source $::env(PROJECT_DIR)/flow/clock_mend.tcl
+clock_mend 44 45 fix_may_change eco1_clkbuf_ $fix_files.clock 4
 
 # the flow's timer reads transitions about 8% above the sign-off's on these wires (82.9 ps against 76.5 ps
 # at the worst pin of r108) and setup slack about 5 ps below it (-13.2 ps against -8.4 ps on the same end),

@@ -22,7 +22,8 @@ STAGES = [
     ("grt", ["5_1_*", "route.guide"], ["flow/pre_grt.tcl", "flow/post_grt.tcl", "flow/clock_spacing.tcl",
                                       "flow/congestion_relief.tcl"]),
     ("route", ["5_2_*", "5_3_*", "5_route*"], []),
-    ("eco", ["5_2_*", "5_3_*", "5_route*"], ["tools/eco.tcl", "flow/slvt_swap.tcl"]),
+    ("eco", ["5_2_*", "5_3_*", "5_route*"], ["tools/eco.tcl", "flow/slvt_swap.tcl", "flow/clock_mend.tcl",
+                                             "flow/routing_layers.tcl"]),
     ("finish", ["6_*"], ["flow/supply_rc.tcl"]),
 ]
 

@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+"""Judge the transitions of a final layout against the constraints' limits, from the rows that
+flow/clock_slew.tcl writes for each mode and corner (one file a session, MODE_CORNER.tsv).
+
+The requirements hold transitions at SS to 70 ps on data and 45 ps on clock pins, and the constraints set
+both limits at every corner; the sign-off command's electrical check did not report clock-path pins over
+the 45 ps limit. This report fails where any pin of any session is over its limit, and also where a
+session is missing, has no clock pins, does not record the clock-path limit, or holds a line it cannot read.
+"""
+import argparse
+import pathlib
+import sys
+
+COLUMNS = "session over_pins worst_clock_pin worst_clock_ps clock_limit_ps clock_pins"
+
+
+def fail(message):
+    print(f"clock slew: {message}")
+    sys.exit(1)
+
+
+def read_session(path):
+    rows = {"over": [], "clock": [], "constraint": [], "counts": {}}
+    session = None
+    ended = False
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        kind = fields[0]
+        if kind == "session" and len(fields) == 3:
+            session = (fields[1], fields[2])
+        elif kind == "input" and len(fields) == 3:
+            pass
+        elif kind == "constraint" and len(fields) == 2:
+            rows["constraint"].append(fields[1])
+        elif kind in ("over", "clock") and len(fields) == 4:
+            try:
+                rows[kind].append((fields[1], float(fields[2]), float(fields[3])))
+            except ValueError:
+                fail(f"{path}:{number}: unread figures: {line}")
+        elif kind in ("over_count", "clock_count") and len(fields) == 2 and fields[1].isdigit():
+            rows["counts"][kind] = int(fields[1])
+        elif kind == "end" and len(fields) == 2:
+            ended = True
+        else:
+            fail(f"{path}:{number}: unread line: {line}")
+    if session is None or not ended:
+        fail(f"{path}: no session line or no end line (the session did not finish)")
+    for kind in ("over", "clock"):
+        if rows["counts"].get(f"{kind}_count") != len(rows[kind]):
+            fail(f"{path}: {len(rows[kind])} {kind} rows against a count of {rows['counts'].get(kind + '_count')}")
+    return session, rows
+
+
+def clock_limit(constraints, path):
+    limits = []
+    for text in constraints:
+        words = text.split()
+        if words[:2] == ["set_max_transition", "-clock_path"] and len(words) == 3:
+            limits.append(float(words[2]))
+    if len(limits) != 1:
+        fail(f"{path}: the constraints set {len(limits)} clock-path transition limits, not one")
+    return limits[0]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", help="folder of the session files")
+    parser.add_argument("--sessions", nargs="+", required=True, help="MODE_CORNER names that must be there")
+    parser.add_argument("--list", type=int, default=10, help="pins over their limit listed for each session")
+    args = parser.parse_args()
+
+    folder = pathlib.Path(args.folder)
+    print(COLUMNS)
+    failed = []
+    for name in args.sessions:
+        path = folder / f"{name}.tsv"
+        if not path.is_file():
+            fail(f"{path}: missing")
+        (mode, corner), rows = read_session(path)
+        if f"{mode}_{corner}" != name:
+            fail(f"{path}: holds session {mode}_{corner}")
+        if not rows["clock"]:
+            fail(f"{path}: no pin on a clock path")
+        limit = clock_limit(rows["constraint"], path)
+        worst = max(rows["clock"], key=lambda row: row[2])
+        over = sorted(rows["over"], key=lambda row: row[1] - row[2])
+        print(f"{name} {len(over)} {worst[0]} {worst[2]:.3f} {limit:g} {len(rows['clock'])}")
+        for pin, pin_limit, slew in over[:args.list]:
+            print(f"  over: {pin} {slew:.3f} ps (at most {pin_limit:g})")
+        if over:
+            clock_over = sum(1 for _, pin_limit, _ in over if pin_limit == limit)
+            failed.append(f"{name}: {len(over)} pins over ({clock_over} on clock paths)")
+    if failed:
+        print("clock slew: FAIL: " + "; ".join(failed))
+        return 1
+    print(f"clock slew: PASS: no pin over its limit in {len(args.sessions)} sessions")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
