@@ -6,6 +6,11 @@ set_thread_count $::env(NUM_CORES)
 
 remove_fillers
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# clock-path transitions first, so that the repair below times the tree as it stays; the flow's extraction
+# read the worst clock pin of r110 2.5% above the sign-off's, so the bound keeps 1 ps of the 45 ps limit
+source $::env(PROJECT_DIR)/flow/clock_mend.tcl
+proc clock_mend_any { inst } { return 1 }
+clock_mend 44 45 clock_mend_any clock_mend_ $::env(RESULTS_DIR)/clock_mend 4
 source $::env(PROJECT_DIR)/flow/slvt_swap.tcl
 # transitions aim 20% under their limit, since the sign-off extraction read a few long nets up to
 # 180 ps where the flow's read them under 70 ps (r12)

@@ -44,3 +44,4 @@ include $(PROJECT_DIR)/tools/handoff.mk
 include $(PROJECT_DIR)/tools/model_check.mk
 include $(PROJECT_DIR)/tools/ring_reset_gates.mk
 include $(PROJECT_DIR)/tools/clipped_review.mk
+include $(PROJECT_DIR)/tools/clock_slew.mk
