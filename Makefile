@@ -262,11 +262,14 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/fix.sha
 eco1-route: final eco-synth
 	$(MAKE) $(ECO_RESULTS)/5_route.odb
 
-# fill, final report and GDS of the ECO's layout, and its start as DEF for the frozen check
+# fill, final report and GDS of the ECO's layout, and its start as DEF for the frozen check, written again
+# whenever the start's content changes
 eco1: eco1-route $(LAYOUT_GDS_TECH)
 	$(ECO_LAYOUT_MAKE) KLAYOUT_TECH_FILE=$(LAYOUT_GDS_TECH) do-finish
 	$(ECO_LAYOUT_MAKE) KLAYOUT_TECH_FILE=$(LAYOUT_GDS_TECH) do-gds
-	test -f $(ECO_RESULTS)/start.def || (cd $(ECO_RESULTS) && ODB_FILE=start.odb DEF_FILE=start.def $(LAYOUT_SCRIPT) $(PROJECT_DIR)/flow/write_def.tcl > $(BUILD_DIR)/def_eco1_start.log 2>&1)
+	cd $(ECO_RESULTS) && { test -f start.def && sha1sum --status -c start.def.sha; } 2>/dev/null || \
+		{ ODB_FILE=start.odb DEF_FILE=start.def $(LAYOUT_SCRIPT) $(PROJECT_DIR)/flow/write_def.tcl > $(BUILD_DIR)/def_eco1_start.log 2>&1 \
+		&& sha1sum start.odb > start.def.sha; }
 
 # the ECO's final netlist against the patched RTL, and the project's own checks on the ECO's layout
 eco1-equiv:

@@ -537,8 +537,10 @@ foreach leaf_name [lsort [dict keys $leaf_new]] {
 
 
 # each new clock gate drives its registers through leaf buffers of about 21 loads, as the tree builder
-# built for the gates of the start; the registers are split along the longer side of their box
-set root_master [$db findMaster BUFx6f_ASAP7_75t_SL]
+# built for the gates of the start; the registers are split along the longer side of their box. The root
+# is a BUFx12f: a BUFx6f drove its four leaves over 16 to 18 um at 45 to 50 ps at SS in r110, over the 45 ps
+# clock-path limit, and a BUFx12f read 32 ps on the same wires
+set root_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 foreach gate [lsort [array names gated]] {
   set points {}

@@ -216,7 +216,28 @@ for { set call 0 } { $call < 3 } { incr call } {
   }
 }
 fix_extract
+
+# a net still over the bound once routed (a scan flop of the new store driving a buffer 3 um away, up to 82 ps
+# in a trial at 7c4a5db) has its driver take the faster threshold voltage of the same outline and pins, so no
+# wire changes (a flop too: the net is a signal net, so the driver is no clock cell); such drivers had hold
+# slack of 87 ps and more at FF in that trial
+dict for {name net} [fix_slow_nets $slow_bound] {
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster] || [get_lib_cells -quiet */$faster] == "" } {
+      continue
+    }
+    puts "fix: [$inst getName] $master -> $faster, driver of $name"
+    replace_cell [$inst getName] $faster
+  }
+}
 fix_slow_nets $slow_bound
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -4,14 +4,17 @@ flow/clock_slew.tcl writes for each mode and corner (one file a session, MODE_CO
 
 The requirements hold transitions at SS to 70 ps on data and 45 ps on clock pins, and the constraints set
 both limits at every corner; the sign-off command's electrical check did not report clock-path pins over
-the 45 ps limit. This report fails where any pin of any session is over its limit, and also where a
-session is missing, has no clock pins, does not record the clock-path limit, or holds a line it cannot read.
+the 45 ps limit, and this report stands in for it there. It fails where a pin on a clock path is over the
+clock-path limit in any session, and also where a session is missing, has no clock pins, does not record
+the clock-path limit, or holds a line it cannot read. Data pins over their limit are listed but do not fail
+it: the flow's extraction reads data transitions up to 8% above the sign-off's, whose electrical check
+judges them.
 """
 import argparse
 import pathlib
 import sys
 
-COLUMNS = "session over_pins worst_clock_pin worst_clock_ps clock_limit_ps clock_pins"
+COLUMNS = "session clock_pins_over data_pins_over worst_clock_pin worst_clock_ps clock_limit_ps clock_pins"
 
 
 def fail(message):
@@ -83,17 +86,21 @@ def main():
             fail(f"{path}: no pin on a clock path")
         limit = clock_limit(rows["constraint"], path)
         worst = max(rows["clock"], key=lambda row: row[2])
+        clock_pins = {row[0] for row in rows["clock"]}
         over = sorted(rows["over"], key=lambda row: row[1] - row[2])
-        print(f"{name} {len(over)} {worst[0]} {worst[2]:.3f} {limit:g} {len(rows['clock'])}")
-        for pin, pin_limit, slew in over[:args.list]:
-            print(f"  over: {pin} {slew:.3f} ps (at most {pin_limit:g})")
-        if over:
-            clock_over = sum(1 for _, pin_limit, _ in over if pin_limit == limit)
-            failed.append(f"{name}: {len(over)} pins over ({clock_over} on clock paths)")
+        clock_over = [row for row in over if row[0] in clock_pins]
+        data_over = [row for row in over if row[0] not in clock_pins]
+        print(f"{name} {len(clock_over)} {len(data_over)} {worst[0]} {worst[2]:.3f} {limit:g} {len(rows['clock'])}")
+        for pin, pin_limit, slew in clock_over[:args.list]:
+            print(f"  clock pin over: {pin} {slew:.3f} ps (at most {pin_limit:g})")
+        for pin, pin_limit, slew in data_over[:args.list]:
+            print(f"  data pin over, judged by the sign-off's electrical check: {pin} {slew:.3f} ps (at most {pin_limit:g})")
+        if clock_over:
+            failed.append(f"{name}: {len(clock_over)} clock pins over")
     if failed:
         print("clock slew: FAIL: " + "; ".join(failed))
         return 1
-    print(f"clock slew: PASS: no pin over its limit in {len(args.sessions)} sessions")
+    print(f"clock slew: PASS: no clock pin over the clock-path limit in {len(args.sessions)} sessions")
     return 0
 
 

@@ -18,18 +18,25 @@ def run(tmp_path, files, sessions=("func_SS", "func_FF")):
 def test_clean_sessions_pass(tmp_path):
     result = run(tmp_path, {"func_SS": "clean_SS.tsv", "func_FF": "clean_FF.tsv"})
     assert result.returncode == 0, result.stdout
-    assert "func_SS 0 u_gate.u_cell/GCLK 43.808 45 3" in result.stdout
-    assert "clock slew: PASS: no pin over its limit in 2 sessions" in result.stdout
+    assert "func_SS 0 0 u_gate.u_cell/GCLK 43.808 45 3" in result.stdout
+    assert "clock slew: PASS: no clock pin over the clock-path limit in 2 sessions" in result.stdout
 
 
 def test_clock_pin_over_fails(tmp_path):
     # the worst pin of the base's layout in r110 at SS, and a data pin over 70 ps
     result = run(tmp_path, {"func_SS": "over_SS.tsv", "func_FF": "clean_FF.tsv"})
     assert result.returncode == 1
-    assert "func_SS 3 clkbuf_0__038793_/A 53.320 45 5" in result.stdout
-    assert "over: clkbuf_0__038793_/A 53.320 ps (at most 45)" in result.stdout
-    assert "over: _data_net_/A 70.412 ps (at most 70)" in result.stdout
-    assert "func_SS: 3 pins over (2 on clock paths)" in result.stdout
+    assert "func_SS 2 1 clkbuf_0__038793_/A 53.320 45 5" in result.stdout
+    assert "clock pin over: clkbuf_0__038793_/A 53.320 ps (at most 45)" in result.stdout
+    assert "data pin over, judged by the sign-off's electrical check: _data_net_/A 70.412 ps (at most 70)" in result.stdout
+    assert "func_SS: 2 clock pins over" in result.stdout
+
+
+def test_data_pin_over_is_listed_only(tmp_path):
+    result = run(tmp_path, {"func_SS": "data_over_SS.tsv", "func_FF": "clean_FF.tsv"})
+    assert result.returncode == 0, result.stdout
+    assert "func_SS 0 1 u_gate.u_cell/GCLK 43.808 45 3" in result.stdout
+    assert "data pin over, judged by the sign-off's electrical check: _data_net_/A 70.412 ps" in result.stdout
 
 
 def test_missing_session_fails(tmp_path):
