@@ -14,7 +14,7 @@ include tools/bench_lanes.mk
 
 RTL_FILES := $(shell python3 scripts/design_files.py)
 
-.PHONY: equiv-base signoff-side clock-arrivals eco-src eco-synth eco1 eco1-route eco1-equiv own-checks-eco1 signoff-command-eco1 bench-eco1 census bus-census eco eco-once own-checks signoff signoff-command timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
+.PHONY: clock-slew-signoff clock-slew-signoff-eco1 equiv-base signoff-side clock-arrivals eco-src eco-synth eco1 eco1-route eco1-equiv own-checks-eco1 signoff-command-eco1 bench-eco1 census bus-census eco eco-once own-checks signoff signoff-command timing ci model-test bench early check-floorplan all synth floorplan place cts route final signoff ci model cases test clean-layout
 
 all: final
 
@@ -104,8 +104,7 @@ STAGE_ONLY ?= finish
 stage-only: $(LAYOUT_GDS_TECH)
 	$(LAYOUT_MAKE) $(LAYOUT_SKIP_SYNTH) KLAYOUT_TECH_FILE=$(LAYOUT_GDS_TECH) $(STAGE_ONLY)
 
-# own sign-off scripts on the final layout; clock-slew stands in for the sign-off command's electrical check,
-# which did not report clock-path pins over the constraints' 45 ps limit
+# own sign-off scripts on the final layout
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
 FINAL_NETLIST = $(LAYOUT_RESULTS)/6_final.v
 own-checks:
@@ -113,7 +112,6 @@ own-checks:
 	$(MAKE) reset-x || status=1; \
 	python3 scripts/check_floorplan.py $(FINAL_DEF) --config flow/config.mk --chains $(LAYOUT_RESULTS)/scan_chains.json || status=1; \
 	python3 scripts/clock_trunks.py $(FINAL_DEF) $(BUILD_DIR)/clock_trunks.txt || status=1; \
-	$(MAKE) clock-slew || status=1; \
 	python3 scripts/vt_share.py $(FINAL_NETLIST) || status=1; \
 	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(LAYOUT_RESULTS)/scan_chains.json --work $(BUILD_DIR)/scan_shift --threads 4 || status=1; \
 	$(MAKE) ring-reset-gates || status=1; \
@@ -133,8 +131,20 @@ signoff:
 	$(MAKE) eco1
 	status=0; \
 	$(MAKE) -k -j2 signoff-command signoff-side || status=1; \
+	$(MAKE) clock-slew-signoff || status=1; \
 	$(MAKE) -k -j2 signoff-command-eco1 own-checks-eco1 || status=1; \
+	$(MAKE) clock-slew-signoff-eco1 || status=1; \
 	exit $$status
+
+# clock-path transitions on the sign-off's own parasitics, after each command: the command's electrical check
+# did not report clock-path pins over the constraints' 45 ps limit, and this report stands in for it there;
+# the flow's extraction read long clock nets up to 2.3 ps below the sign-off's in r111, so it is not used
+clock-slew-signoff:
+	$(MAKE) clock-slew CLOCK_SLEW_PARASITICS=$(SIGNOFF_OUT)/parasitics CLOCK_SLEW_DIR=$(BUILD_DIR)/clock_slew
+
+clock-slew-signoff-eco1:
+	$(MAKE) clock-slew CLOCK_SLEW_LAYOUT=$(ECO_RESULTS) CLOCK_SLEW_PARASITICS=$(BUILD_DIR)/signoff/eco1/parasitics \
+		CLOCK_SLEW_DIR=$(ECO_DIR)/clock_slew
 
 # beside the base's sign-off, one after another: both equivalence checks and the own checks of the base
 signoff-side:
@@ -282,7 +292,6 @@ own-checks-eco1:
 	$(MAKE) reset-x RESET_X_RTL="$(ECO_RTL_FILES)" RESET_X_DIR=$(ECO_DIR)/reset_x || status=1; \
 	python3 scripts/check_floorplan.py $(ECO_RESULTS)/6_final.def --config flow/config.mk --chains $(ECO_RESULTS)/scan_chains.json || status=1; \
 	python3 scripts/clock_trunks.py $(ECO_RESULTS)/6_final.def $(ECO_DIR)/clock_trunks.txt || status=1; \
-	$(MAKE) clock-slew CLOCK_SLEW_LAYOUT=$(ECO_RESULTS) CLOCK_SLEW_DIR=$(ECO_DIR)/clock_slew || status=1; \
 	python3 scripts/vt_share.py $(ECO_RESULTS)/6_final.v || status=1; \
 	python3 scripts/scan_shift.py $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.json --work $(ECO_DIR)/scan_shift --threads 4 || status=1; \
 	$(MAKE) ring-reset-gates RING_RESET_GATES_DIR=$(ECO_DIR)/ring_reset_gates RING_RESET_GATES_BENCH=$(ECO_SRC)/tb/ncd_tb.sv \

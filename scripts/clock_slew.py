@@ -2,13 +2,12 @@
 """Judge the transitions of a final layout against the constraints' limits, from the rows that
 flow/clock_slew.tcl writes for each mode and corner (one file a session, MODE_CORNER.tsv).
 
-The requirements hold transitions at SS to 70 ps on data and 45 ps on clock pins, and the constraints set
+The hand-off sheet (section Targets) holds transitions at SS to 70 ps on data and 45 ps on clock, and the constraints set
 both limits at every corner; the sign-off command's electrical check did not report clock-path pins over
 the 45 ps limit, and this report stands in for it there. It fails where a pin on a clock path is over the
 clock-path limit in any session, and also where a session is missing, has no clock pins, does not record
 the clock-path limit, or holds a line it cannot read. Data pins over their limit are listed but do not fail
-it: the flow's extraction reads data transitions up to 8% above the sign-off's, whose electrical check
-judges them.
+it, since the sign-off's electrical check judges them. make signoff runs it on the sign-off's parasitics.
 """
 import argparse
 import pathlib
