@@ -6,7 +6,21 @@ It holds 41 SRAM macros and, in layout run r63, 207,642 placed standard cells af
 It takes three asynchronous clocks and one reset per clock, and it meets 1.45 GHz on ``core_clk`` at the slow corner with the 15-year aging derates.
 Signals use M1 to M7, and M8 and M9 carry only the supply straps, which are the block's supply pins.
 What the ports do is given in the interface specification, and the port budgets, the floorplan and the power grid in the specification.
-The timing, clock, drop and power figures below come from the whole sign-off run r63 of release 1.2, which passed, unless another run is named; the next two sections give releases 1.5 and 1.3.
+The timing, clock, drop and power figures below come from the whole sign-off run r63 of release 1.2, which passed, unless another run is named; the next three sections give releases 1.6, 1.5 and 1.3.
+
+Release 1.6 (clock-path transitions, not signed off)
+----------------------------------------------------
+
+Release 1.6 is release 1.5 with the clock tree mended to the 45 ps clock-path transition limit at SS that the hand-off sheet (section Targets) sets and the constraints hold at every corner; release 1.5's layouts broke it at SS (26 pins of the base and 43 of the ECO on the flow's extraction, up to 65 ps), and the sign-off command's electrical check does not report clock-path pins.
+It is not signed off: in its release run r111 the sign-off command gives ``SIGNOFF OPEN`` on both layouts with the same open items as release 1.5, and the own clock-path report on the sign-off's parasitics finds one pin of the ECO's layout over the limit, ``clkbuf_leaf_2__038805_/A`` at 45.74 ps at SS, a leaf buffer of the base whose input the ECO's wiring beside it raised (record of run r111).
+The chip should keep release 1.3's views until a release passes its whole run.
+As built, it differs from release 1.5 as follows:
+
+* Base clock tree: the routed stage swaps 14 clock gates to the SLVT flavour of the same outline and 2 to ICGx2, takes 7 clock buffers one size up (placed in free sites nearby), and adds 2 clock buffers (BUFx12f) beside their drivers, one taking the core reset synchronizer's clock buffer off a 59 um trunk net; worst setup and hold slack at sign-off are release 1.3's (+21.2 ps at SS, +7.7 ps at FF).
+* ECO clock tree: the new clock gates' root buffers are BUFx12f, and two new clock buffers (BUFx4f) beside ``clkbuf_12_66__f_core_clk`` and ``clkbuf_12_64__f_core_clk`` drive the ECO's sibling leaf buffers, which had loaded those base nets to 65 ps.
+* Timing at sign-off (r111, ECO): setup +8.1 ps at SS, +120.7 ps at TT and +173.2 ps at FF in ``func``; hold +10.8, +5.3 and +1.6 ps; worst data transition 69.65 ps at SS; clock-path transitions at most 44.45 ps at SS on the base and 45.74 ps on the ECO (one pin), under 40 ps at TT and FF.
+* Drop and power: VDD 2.9997% (21.0 mV) on the ECO's layout, at the 3% limit, and 419.4 mW in the workload run at TT.
+* Views: ``make handoff`` built the 11 views of r111's ECO layout and read each back (201 GDS cells, 480,885 netlist instances), and ``make model-check`` passes on them (reset checks +0.08 to +0.22 ps pessimistic; largest optimism 1.29 ps at FF, hold of ``scan_in[44]``).
 
 Release 1.5 (functional ECO 1 with four mends, not signed off)
 --------------------------------------------------------------
