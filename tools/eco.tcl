@@ -6,12 +6,13 @@ set_thread_count $::env(NUM_CORES)
 
 remove_fillers
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-# clock-path transitions first, so that the repair below times the tree as it stays. In r111 the sign-off's
-# extraction read long clock nets up to 2.3 ps above the flow's, and the ECO's wiring raised a base clock pin
-# by 1.7 ps, which the ECO may not mend; the bound keeps both, 4 ps, of the 45 ps limit
+# clock-path transitions first, so that the repair below times the tree as it stays; the bound keeps 1 ps of
+# the 45 ps limit on the flow's extraction. A bound of 41 ps (run r112), meant to keep the sign-off's higher
+# reading of long clock nets and the ECO's wiring in hand, added 20 clock buffers and left the ECO's hold at
+# -5.0 ps on the flow's timing
 source $::env(PROJECT_DIR)/flow/clock_mend.tcl
 proc clock_mend_any { inst } { return 1 }
-clock_mend 41 45 clock_mend_any clock_mend_ $::env(RESULTS_DIR)/clock_mend 4
+clock_mend 44 45 clock_mend_any clock_mend_ $::env(RESULTS_DIR)/clock_mend 4
 source $::env(PROJECT_DIR)/flow/slvt_swap.tcl
 # transitions aim 20% under their limit, since the sign-off extraction read a few long nets up to
 # 180 ps where the flow's read them under 70 ps (r12)
