@@ -681,13 +681,22 @@ r32 to r38 are recorded in ``r32-r38-westmost-channel.rst``, r39 to r41 in ``r39
      - base 25,728 um2; ECO 7,216 cells added, 1,501 removed, 11,454 nets rerouted, 26,486 um2
    * - r111
      - base of 7d0c630 from a clean checkout and empty folder; ECO of 9f9c546 in the same folder (base unchanged); 8 threads
-     - base and ECO to GDS and sign-off, clock-path mends (``r111-clock-path-transitions.rst``), base ``SIGNOFF OPEN`` (gatesim, goals), ECO ``SIGNOFF OPEN`` (gatesim)
+     - base and ECO to GDS and sign-off, clock-path mends (``r111-r112-clock-path-transitions.rst``), base ``SIGNOFF OPEN`` (gatesim, goals), ECO ``SIGNOFF OPEN`` (gatesim)
      - base sign-off +21.2, ECO flow +5.6, ECO sign-off +8.1
      - not read
      - base sign-off +7.7, ECO sign-off +1.6
      - not read
      - 0
      - base 169,274 cells, 25,728 um2; ECO 7,310 cells added, 1,500 removed, 11,599 nets rerouted, 26,479 um2
+   * - r112
+     - b6d6bf1 (clock-path bounds 41 ps base, 42 ps ECO), clean checkout, empty folder, 8 threads
+     - base and ECO to GDS; sign-off commands stopped before their end (``r111-r112-clock-path-transitions.rst``); not kept
+     - base flow +20.5, ECO flow +8.8
+     - not read
+     - base flow +8.0, ECO flow -5.0
+     - not read
+     - 0
+     - base 20 clock buffers added by the mend
 
 Unit assertion checks
 ---------------------

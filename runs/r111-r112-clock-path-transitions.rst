@@ -1,9 +1,9 @@
-Clock-path transitions: run r111
-================================
+Clock-path transitions: runs r111 and r112
+==========================================
 
 The hand-off sheet (section Targets) holds transitions at SS to 70 ps on data and 45 ps on clock, and the constraints set both limits at every corner (``set_max_transition -clock_path 45``).
 On r110's layouts the clock paths broke the 45 ps limit, and the sign-off command's electrical check, which passed on both, did not report it.
-Run r111 covers the own report that now measures them, the mends of the base's routed stage and of the ECO's stages, their trials, and the release run of the mended layouts.
+Run r111 covers the own report that now measures them, the mends of the base's routed stage and of the ECO's stages, their trials, and the release run of the mended layouts; run r112 is the release run of tighter bounds, stopped before its sign-off ended.
 
 What r110's layouts had
 -----------------------
@@ -134,6 +134,19 @@ CI passed at commit 7d1fa29 with an empty home folder in 1,693 s, on four cores 
 
 The ECO's layout of r111 is therefore not clear of the clock-path limit: ``ncd_eco1:electrical:slew/func/SS`` and ``slew/shift/SS`` have one pin over, ``clkbuf_leaf_2__038805_/A`` at 45.74 ps, a base leaf buffer on a base net (42.56 ps on the base's flow extraction, 43.54 ps on the base's sign-off parasitics) that the ECO's wiring beside it raised to 44.26 ps on the flow's extraction, where the ECO's bound of 44 ps let it stand.
 The sign-off's extraction reads long clock nets up to 2.3 ps above the flow's (and the reset synchronizer's twin net 5.5 ps, at 39 ps), and short nets from clock gates up to 1.6 ps below it, so the flow's 2.5% at r110's worst pin did not hold for every net.
-Commits a6914d6 and b6d6bf1 take the base's bound to 41 ps and the ECO's to 42 ps, and have ``make signoff`` run the report on the sign-off's parasitics after each command.
+Commit a6914d6 has ``make signoff`` run the report on the sign-off's parasitics after each command, and the own checks no longer run it on the flow's extraction.
 
 Not run in r111: ``make timing-summary``, ``make census`` and ``make bus-census``.
+
+Run r112: tighter bounds, not kept
+----------------------------------
+
+To keep in hand both the sign-off's higher reading of long clock nets (up to 2.3 ps) and the ECO's effect on base nets (1.7 ps at the pin over the limit), commits a6914d6 and b6d6bf1 set the base's bound to 41 ps and the ECO's to 42 ps.
+r112 built them from a clean checkout of b6d6bf1 with an empty build folder (8 threads):
+
+* base: 135 clock pins over 41 ps, then 29, 14 and 13, and 5 still over after four rounds (98 cell changes and 20 twins in all); after the stage's repair no clock pin over 45 ps on the flow's extraction (worst 43.42 ps, ``clkbuf_leaf_3__038748_/A``, a branch whose root and gate had grown to the largest sizes), flow setup +20.52 ps and hold +8.02 ps; its routed netlist proved equal to the RTL (exit 0);
+* ECO: 32 clock pins over 42 ps, three twins, and two still over after four rounds (the base branch above, which the ECO may not change); the flow read hold at -4.98 ps right after the clock mend and -4.96 ps at the end of the last-fix stage, with setup +8.84 ps and five signal nets over 66 ps.
+
+The two sign-off commands were started side by side and stopped before they ended, since the ECO's hold on the flow's timing (+1.7 ps in r111 against +1.6 ps at r111's sign-off) showed that the ECO would fail slack.
+Commits e39ccb4 and 3083e5d set both bounds back to 44 ps, with the calls of r111, and keep the report on the sign-off's parasitics in ``make signoff``.
+The ECO's one pin over the limit in r111 stays open: it is a base buffer whose net the ECO may not change, and a base mended to a tighter bound moved the ECO's hold below zero.
