@@ -149,4 +149,5 @@ r112 built them from a clean checkout of b6d6bf1 with an empty build folder (8 t
 
 The two sign-off commands were started side by side and stopped before they ended, since the ECO's hold on the flow's timing (+1.7 ps in r111 against +1.6 ps at r111's sign-off) showed that the ECO would fail slack.
 Commits e39ccb4 and 3083e5d set both bounds back to 44 ps, with the calls of r111, and keep the report on the sign-off's parasitics in ``make signoff``.
+Built again at commit 3083e5d from an empty folder (``make eco1 THREADS=8``), the base's and the ECO's ``6_final.def`` have r111's checksums (``a0c697298fc9f5961ae1a71611bb4ec1`` and ``91fb6ab4f6a9a579953314d1c2ce5372``).
 The ECO's one pin over the limit in r111 stays open: it is a base buffer whose net the ECO may not change, and a base mended to a tighter bound moved the ECO's hold below zero.
