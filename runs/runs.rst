@@ -721,6 +721,6 @@ The rewrite is equal or stricter by construction and is covered by its unit test
 Run times
 ---------
 
-CI (``.ci/run``) took 1,304 s at commit 10420d8 on a quiet machine, 2,044 s at commit 1c19fae beside the release build r101 on a machine loaded to about 20 runnable threads, 1,797 s at release 1.3 (commit db0838b) beside the release build r99, with an empty home folder, 1,691 s at release 1.2 (commit 7d0eb33) beside r63, 1,787 s at commit ddc083a beside the release build r108, with an empty home folder, 1,632 s at commit 7ac20ae on four cores beside the release run r110 on the other eleven, 1,672 s at commit 5a7ed0a on a quiet machine, and 1,693 s at commit 7d1fa29 on four cores beside the ECO's sign-off of the release run r111, each with an empty home folder.
+CI (``.ci/run``) took 1,304 s at commit 10420d8 on a quiet machine, 2,044 s at commit 1c19fae beside the release build r101 on a machine loaded to about 20 runnable threads, 1,797 s at release 1.3 (commit db0838b) beside the release build r99, with an empty home folder, 1,691 s at release 1.2 (commit 7d0eb33) beside r63, 1,787 s at commit ddc083a beside the release build r108, with an empty home folder, 1,632 s at commit 7ac20ae on four cores beside the release run r110 on the other eleven, 1,672 s at commit 5a7ed0a on a quiet machine, 1,693 s at commit 7d1fa29 on four cores beside the ECO's sign-off of the release run r111, and 1,448 s at commit 3083e5d on seven cores beside a rebuild of r111's layouts, each with an empty home folder.
 The mutant check is its longest step (976 s in a bench run on 3 cores of this testbench), then the layout flow through the routed ECO (about 6 minutes on 8 threads in r63), the bench and coverage runs (133 and 136 s in the same bench run) and the equivalence check (about a minute).
 The release builds are timed in their records (``r63-release.rst``, ``r99-release.rst``, ``r100-r102-eco1.rst``).
